@@ -1,0 +1,667 @@
+Tuxford-TE design
+=================
+
+Tuxford-TE is the instruction trace encoder of one four-hart cluster in an
+eight-cluster RISC-V server processor. Each hart retires up to four
+instructions per hart cycle into its partition. The partition runs
+the same branch predictor, jump target cache and return stack as the
+off-chip decoder, counts the instructions that they predict, and turns the
+rest into differential-address packets. The top merges the four packet
+streams, stamps them with time, stages them in 16 KB of SRAM and writes them
+to the trace sink through a 128-bit AXI4 write master. Configuration arrives
+in-band on a 32-bit debug link.
+
+The block is implemented in the ASAP7 PDK at 900 MHz with
+OpenROAD-flow-scripts. Floorplan, power grid, clock tree and repair are the
+project's Tcl hooks to that flow, and both levels are signed off with the
+installed ``signoff`` command. Everything that is visible at the ports and in
+the registers is defined in *Tuxford-TE interface*, which is the contract for
+the RTL, the reference model and the testbench. This manual gives the
+implementation behind it.
+
+The encoder clock is set by the trace channel. One 128-bit beat per
+``enc_clk`` cycle is 16 B x 900 MHz = 14.4 GB/s, which is the burst rate of
+the x16 LPDDR5-7200 channel of the trace sink (7,200 MT/s x 2 B).
+
+Levels and instances
+--------------------
+
+The partition ``te_part`` is hardened once and placed four times by the top
+``te_top``, with no parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - macros per instance
+   * - partition
+     - ``te_part``
+     - ``u_part0`` to ``u_part3``
+     - 26,000
+     - 4 ``fakeregfile_128x64``, 1 ``fakeregfile_64x64``
+   * - top
+     - ``te_top``
+     - 1
+     - 16,000
+     - 4 ``fakeram_256x128``
+
+The whole block is 4 x 26,000 + 16,000 = 120,000 placed instances and
+4 x 5 + 4 = 24 macros. The return stack depth ``RAS_DEPTH`` in ``te_pkg``
+moves the size most. It is planned at 32 and may be set from 16 to 48. It is
+a package constant, set once after the first synthesis to bring ``te_part``
+nearest to 26,000 cells.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - mode
+   * - ``enc_clk``
+     - cluster clock controller
+     - 1.111 ns (900 MHz)
+     - 35 / 10 ps
+     - func
+   * - ``hart0_clk`` to ``hart3_clk``
+     - core clock / 4, one per hart
+     - 1.333 ns (750 MHz)
+     - 40 / 10 ps
+     - func
+   * - ``scan_clk``
+     - tester
+     - 10 ns (100 MHz)
+     - 35 / 10 ps
+     - shift
+
+The hart clocks are asynchronous to each other and to ``enc_clk``. Each hart
+clock is the divided core clock itself and enters the block as a clock port,
+so the retire port is timed against the clock that it arrives with. Inside the
+partition the hart clock is ``hart_clk``.
+
+The two modes are ``func`` and ``shift``. Five test clock muxes
+(``te_clock_mux``) at the top, one for ``enc_clk`` and one for each hart
+clock, select ``scan_clk`` when ``test_mode`` is 1. A partition therefore sees
+``scan_clk`` on both of its clock ports in shift mode. ``test_mode`` is set by
+case analysis in both modes (0 in func, 1 in shift). ``scan_en`` is held at 0
+in func and left free in shift, so the shift mode times the shift and the
+capture cycle at 100 MHz.
+
+Resets
+------
+
+Each clock domain has an active-low reset port (``enc_rst_n`` and
+``hart0_rst_n`` to ``hart3_rst_n`` at the top, ``enc_rst_n`` and
+``hart_rst_n`` on the partition). What a reset asserted alone does at the
+ports is given in *Tuxford-TE interface*, section "Clocks and resets".
+
+A reset is asserted asynchronously in its domain and released through a
+two-stage reset synchronizer (``te_reset_sync``). Logic behind the
+synchronizer uses a synchronous reset, because the kit's scan flops have no
+asynchronous reset and all functional flops must be scan flops.
+
+No reset acts asynchronously on logic that keeps running on another
+clock. The hart reset reaches the encoder side through a two-stage
+synchronizer (``te_sync``) on ``enc_clk``, for both its assertion and its
+release. The write side of the retire FIFO stops at once, and while the
+synchronized reset is asserted the read side follows the write pointer, so
+that the groups still in the FIFO are discarded without a pointer jump across
+the crossing. The encoder side then lets the groups already past E0 finish
+with the old predictor state, sends the END packet with the pending hits if
+the stream is open, clears its predictor state, and opens the next stream with a SYNC.
+
+Partition
+---------
+
+The retire port carries ``retire_valid`` and 180 bits of ``retire_data`` on
+``hart_clk``, with no ready. The group layout is given in *Tuxford-TE
+interface*, section "Retire port". The 8-entry retire FIFO holds the group
+and its 8-bit drop count, 8 x 188 = 1,504 bits in flops, written on
+``hart_clk`` and read on ``enc_clk``. Its Gray-coded pointers cross through
+two-stage synchronizers. A full FIFO drops groups, and the next accepted
+group carries the drop count that becomes a SYNC with reason ``overflow``.
+
+The encoder takes one group per ``enc_clk`` cycle through seven stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - FIFO read, group register
+   * - E1
+     - slot addresses and kinds, counter bank, jump target cache and return
+       stack requests, macro read addresses
+   * - E2
+     - counter read, bypass, prediction, update and write, jump target
+       compare and write, two return stack operations
+   * - E3
+     - events in program order, each with the hit count before it
+   * - E4
+     - differential address against the last reported address
+   * - E5
+     - packet formatting and length
+   * - E6
+     - 8-flit output queue to the link
+
+A group that leaves the FIFO in cycle *t* presents its first packet on the
+link in cycle *t* + 7 or *t* + 8 when nothing backs up. The specification's
+limit is 11 cycles from FIFO output to the funnel, which leaves room for one
+more register on each side of E2 if timing needs it.
+
+The worst group makes five packets, a SYNC and four events, of at most two
+flits each. Its 10 flits do not fit the 8-flit queue at once. E5 therefore
+hands one packet per cycle to the queue, the queue admits a packet only when
+all its flits fit, and E0 to E4 hold while a group is still being handed
+over. A group of any size then drains through the queue. When the link backs
+up, the FIFO absorbs the stall, and a full FIFO drops groups.
+
+Predictor
+~~~~~~~~~
+
+The predictor rules are those of *Tuxford-TE interface*, section
+"Predictor". They depend only on addresses and program order, never on how
+instructions are grouped, because the decoder sees instructions and not
+groups. The implementation is as follows.
+
+* The 16,384 two-bit counters are held in four counter banks
+  (``te_counter_bank``) of 128 rows by 32 counters. Each bank serves one row
+  per group with one read and one masked write (``write_mask`` selects the
+  counters), so two branches on one row need no merge.
+* Each counter row has a valid bit in flops, 4 x 128 = 512 per partition. An
+  invalid row reads as the initial counter value without a macro read. The
+  first update of an invalid row writes the whole row, with the initial value
+  in the other 31 counters, and sets the valid bit.
+* The jump target cache (``te_jtc_ram``) holds 64 entries of a 17-bit tag and
+  a 47-bit target, which fill the 64-bit macro word. Its 64 valid bits are
+  flops. A miss writes the whole entry.
+* The read of a row or entry and the previous group's write to it meet in
+  the same cycle, and the macro returns the old word when a read and a write
+  share an edge. The read is therefore bypassed with the new value, for the
+  counters and the cache alike.
+* The return stack is ``RAS_DEPTH`` entries of 47 bits in flops, with two
+  operations per group in program order.
+* A SYNC clears all valid bits and empties the return stack in one cycle
+  between two groups. The encoder and the decoder then restart from a known
+  state at each SYNC, and a decoder can start at any SYNC that survives in
+  a wrapped sink.
+
+The events, streams and packet formats that follow from the predictor are
+given in *Tuxford-TE interface*, sections "Hits and events", "Streams" and
+"Packet formats".
+
+Top
+---
+
+Funnel
+~~~~~~
+
+The funnel takes whole packets from the four links in round-robin order, up
+to two flits per cycle. It writes the source hart and the time delta into each
+header from a 64-bit timestamp counter on ``enc_clk``. A TIME packet is stored
+in place of a packet whose delta would exceed 511 cycles, and before every
+SYNC, so that absolute time can be recovered from any SYNC in a wrapped sink.
+Packets from one hart stay in order, and the order between harts is the grant
+order.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+The staging buffer is a circular buffer of 1,024 beats of 128 bits (16 KB)
+over four single-port banks (``te_stage_ram``) of 256 beats. Beat *n* is in
+bank *n* mod 4, so a burst read and a funnel write on consecutive beats fall
+in different banks most of the time. Where they meet on one bank the read
+goes first, the write waits in a 4-beat write buffer, and the funnel is held
+while that buffer is full.
+
+AXI4 write master
+~~~~~~~~~~~~~~~~~
+
+The master issues an AW only when the whole burst is staged. A burst is 16
+beats after reset (``AXI_CTRL``) and does not cross a 4 KB boundary. A pair of
+read-ahead registers covers the one-cycle read latency of the banks, so that W
+carries one beat per cycle while ``axi_wready`` is high. Up to four bursts may
+await their responses. A partial burst is written on a flush, or after
+``IDLE_TIMEOUT`` cycles with no new packet. An error response stops tracing
+and is reported in ``STATUS``.
+
+Debug decoder
+~~~~~~~~~~~~~
+
+The decoder parses requests on ``dbg_req_*``, reads and writes the
+configuration registers, and answers on ``dbg_rsp_*``, one request at a time.
+The partitions receive their enables and commands on ``cfg_*`` and return
+their counters and flush acknowledge on ``status_*``, all on ``enc_clk``. The
+register map is given in *Tuxford-TE interface*, section "Debug link and
+registers".
+
+Memories
+--------
+
+Every memory is a kit macro behind a project wrapper. The behavioural models
+in ``sim/macros`` have the ports of the LEF views, because the fakeregfile
+models of the kit do not. The wrappers tie ``rclk`` and ``wclk`` of the
+register files to one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - macro
+     - size (um)
+     - per level
+     - in the block
+     - contents
+   * - ``te_counter_bank``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 4 per partition
+     - 16
+     - 128 rows of 32 two-bit counters
+   * - ``te_jtc_ram``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 1 per partition
+     - 4
+     - 64 entries of tag and target
+   * - ``te_stage_ram``
+     - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4 at the top
+     - 4
+     - 256 beats of 128 bits
+
+The kit gives these macros a typical view only (0.7 V, 25 C), with a read of
+218 ps, a setup of 50 ps and a hold of 50 ps on each input. Timing at SS is
+taken from that view with an extra 10% derate, so each macro figure in this
+manual is an estimate. All macro pins lie on the west edge on M4, and M1 to M4
+are blocked over the macro.
+
+Timing
+------
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV on cells and nets, and
+for hold also at FF. The macros carry the extra 10% derate.
+
+Critical loops
+~~~~~~~~~~~~~~
+
+The counter loop reads a row, bypasses the previous group's write, updates the
+counters and writes them back in one cycle. It stays single-cycle because the
+decoder's model updates once per group.
+
+.. list-table:: Counter loop at SS (estimate)
+   :header-rows: 1
+
+   * - step
+     - delay (ps)
+   * - macro read, 218 x 1.10
+     - 240
+   * - column select and bypass
+     - 150
+   * - compare and update
+     - 75
+   * - write-data fanout
+     - 70
+   * - write setup, 50 x 1.10
+     - 55
+   * - total, about 600 with wires
+     - 590
+
+Against 1,111 - 35 = 1,076 ps, the loop keeps about 470 ps of slack. The
+return stack loop (read mux, compare, pointer update, write enable) comes
+next at about 500 ps, followed by the 47-bit differential address in E4 and
+the funnel's packing.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers. The port
+driver is ``BUFx2_ASAP7_75t_R`` and the load 5 fF. Each top port has a
+buffer at the top, including those that go straight into a
+partition. The budgets and pin sides are listed in *Tuxford-TE integration
+notes*, section "Ports". The time left inside the block is the period less the
+budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - time left inside
+   * - retire input
+     - 600 ps of 1,333
+     - 693 ps to the FIFO
+   * - AXI output
+     - 610 ps of 1,111
+     - 466 ps from the clock
+   * - AXI input
+     - 555 ps of 1,111
+     - 521 ps to the register
+   * - debug, both ways
+     - 445 ps of 1,111
+     - 631 ps
+
+AXI outputs leave 466 ps after the clock, so they come from registers within
+20 um of the north edge.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The ``enc_clk`` insertion delay from the top port to any flop or macro pin is
+at most 600 ps at SS, to balance with the cluster. It is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget (ps)
+   * - top (port buffer, test clock mux and trunk to the ``enc_clk`` pin
+       of the partition)
+     - 280
+   * - partition (``enc_clk`` pin to flop or macro pin)
+     - 280
+   * - margin
+     - 40
+
+The predictor macros' ``rclk`` and ``wclk`` are clocked from the register
+tree. A late ``wclk`` would add insertion at the end partitions and cost hold
+buffers on all write pins, and the counter loop does not need it.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Skew is at most 100 ps apart from scheduled offsets. The schedule is made from
+the worst paths after placement by these rules:
+
+* An offset is given only where one side of a register has slack and the
+  other has not.
+* The first candidates are the AXI and debug output registers (early, for the
+  466 ps output budget) and the E2 and E4 registers.
+* Each offset is at most 150 ps and is written in the schedule with its path
+  and its reason.
+* An offset on a port register is also listed under ``[[timing.offset]]`` in
+  the sign-off configuration.
+* A late offset must still fit the 600 ps insertion limit at its sink.
+* The routed tree must be within 25 ps of the schedule at each sink.
+
+Insertion through both levels, skew, and the routed tree against the schedule
+are measured by the project's scripts, because ``signoff`` counts only the
+registers of one level.
+
+Crossings
+~~~~~~~~~
+
+Every crossing and reset input is bounded by ``set_max_delay
+-ignore_clock_latency`` of one ``enc_clk`` period (1.111 ns) with
+``set_false_path -hold``, never by clock groups. This covers the FIFO storage
+read into E0, the Gray pointers, and the reset and enable synchronizers.
+
+Floorplan
+---------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition core is its synthesized, scan-replaced cell area plus its macro
+area at the specification's starting utilization of 52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - cells, 26,000 (estimate)
+     - 3,700
+   * - macros, 4 x 8.36 x 33.60 + 8.36 x 28.00
+     - 1,358
+   * - core, (3,700 + 1,358) / 0.52
+     - 9,700
+
+Data flows north. The retire pins, the hart clock and reset, the scan pins and
+the FIFO sit at the south edge, the pipeline runs up the middle, and the link,
+configuration, status and ``enc_clk`` pins are on the north edge. Counter
+banks 0 and 1 and the jump target cache stand in a column on the west edge,
+mirrored so that their pins face east. Banks 2 and 3 stand on the east edge
+unmirrored, with pins facing west. The west column is
+33.6 + 33.6 + 28.0 = 95.2 um tall.
+
+A height of 136 um leaves about 41 um beside the column for the FIFO at the
+south and the output queue at the north. The width is then 9,700 / 136 = 71.3,
+rounded to 72 um, which leaves 72 - 2 x 8.36 = 55 um between the columns.
+The outline of 72 x 136 um gives (3,700 + 1,358) / 9,792 = 52%. A growth of 24%
+in cell area through repair and hold buffering would still leave the core at
+61%.
+
+Partitions route on M1 to M5. M5 is the only layer over the macros, and it
+also carries the supply straps there.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is a 2.5:1 rectangle. The four partitions sit in a row along the south
+edge, two on each side of a central block that belongs to the top. The height
+and width are derived from the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - item
+     - um
+   * - height
+     - strip below the partitions for the retire and hart clock port buffers
+     - 6
+   * -
+     - partition
+     - 136
+   * -
+     - channel above the partitions
+     - 10
+   * -
+     - north strip for the AXI and debug registers
+     - 20
+   * -
+     - die height
+     - 172
+   * - width
+     - die width, 2.5 x 172
+     - 430
+   * -
+     - four partitions, 4 x 72
+     - 288
+   * -
+     - four channels between neighbours, 4 x 10
+     - 40
+   * -
+     - central block, 430 - 288 - 40
+     - 102
+
+From west to east the row is partition 0, partition 1, the central block,
+partition 2 and partition 3, and the retire ports of hart N lie under
+partition N. The channels are 10 um wide, 2 um inside the specification's 12 um.
+The die is 430 x 172 um, or 0.074 mm2. The outline is fixed after the first
+synthesis and becomes a limit at RTL freeze.
+
+The central block holds the four staging banks at its south, in two facing
+pairs with their pins inward. Four banks are 4 x 16.72 = 66.9 um wide, which
+leaves 35 um of the central block for the two pin channels between the banks
+of each pair. The funnel, the staging control and the AXI master stand above
+the banks, up to the north strip. At 0.142 um2 per cell, as in the partition, the
+16,000 top cells take about 2,300 um2 (estimate). That is under 10% of the
+73,960 - 4 x 9,792 - 4 x 1,404 - 400 = 28,800 um2 that the partitions, the
+staging banks and the keep-out leave free, so the size of the top is set by
+the partition row and the aspect ratio rather than by its logic.
+
+The north strip holds the AXI and debug port registers, with their pins on the
+north edge over the central block. ``enc_clk`` and ``enc_rst_n`` enter there as
+well. The test ports are on the west edge, above partition 0.
+
+The 20 x 20 um keep-out at the north-east corner (x from 410 to 430 um, y from
+152 to 172 um) holds the cluster's process and thermal monitor. It is a
+placement blockage and a routing blockage on M1 to M4, and no pin lies within
+it. It falls in the east end of the north strip, clear of partition 3, which
+ends at y = 142 um.
+
+The top routes to M7 and runs its supply grid to M9.
+
+Power grid
+----------
+
+The partitions have standard-cell rails and supply straps on M5, across the
+core and over the macros, whose supply pins run on M4. The top has the same
+rails and M5 straps over the staging banks, and a grid on M6 to M9. Its M6
+straps join the M5 straps of each partition. The block is fed from a bump
+array on M9 at a pitch of at most 50 um, and each bump is entered in
+``power.sources`` as points across its pad, because a single feed point per
+bump overstates the drop.
+
+The specification allows 3% static drop per rail at SS. The drops of the two
+levels add, so the limit is split between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of 0.63 V
+     - macro power for IR analysis
+   * - partition
+     - 0.5% (3.2 mV)
+     - 4 x 4 mW + 2 mW = 18 mW each
+   * - top
+     - 2.5% (15.8 mV)
+     - 4 x 6 mW = 24 mW, and the current of the four partitions
+
+The macros alone draw 4 x 18 + 24 = 96 mW, or 96 / 0.074 = 1.3 W/mm2 before
+any logic. Most of the drop is expected in the grid of the top, which carries the
+current of all four partitions, while the straps inside a partition are short.
+
+Test
+----
+
+Every functional flop is a scan flop, apart from the reset synchronizer flops,
+which have an asynchronous reset and are bypassed by ``test_mode``. There are
+18 scan chains, and no chain crosses a clock tree, so none needs a lockup
+latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan ports (top)
+     - clock
+   * - partition N, chain 0
+     - 1
+     - ``scan_in[4N]``, ``scan_out[4N]``
+     - ``hart_clk``
+   * - partition N, chains 1 to 3
+     - 3
+     - ``scan_in[4N+3:4N+1]``, ``scan_out[4N+3:4N+1]``
+     - ``enc_clk``
+   * - top
+     - 2
+     - ``scan_in[17:16]``, ``scan_out[17:16]``
+     - ``enc_clk``
+
+Clock gates (``te_clock_gate``, the kit ICG with its test enable on
+``scan_en``) gate the FIFO entries, the return stack entries and the pipeline
+registers by their valid bits.
+
+In shift mode all clock pins carry ``scan_clk``, so the paths that cross
+between functional domains become same-clock paths between the hart and
+``enc_clk`` trees. The trees differ by about 240 ps, and these paths would
+fail hold at FF. They keep their functional bound in shift mode, set by pin
+and with a reason, because capture across two functional domains is not a
+test path.
+
+Verification
+------------
+
+The interface manual and an untimed SystemVerilog reference model come before
+the RTL. The self-checking top-level testbench is written from the interface
+manual, independently of the RTL. It drives the four harts from generated
+programs, configures the block over the debug link, captures the trace in an
+AXI sink model, and compares the packets of each hart with the reference
+model. The partitions are tested where they stand, by this testbench.
+
+Three runs measure throughput.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - figure
+     - required
+   * - workload
+     - one group per hart cycle on all four harts, at most one packet per
+       eight groups
+     - ``retire_groups_per_us``
+     - 3,000 (4 x 750)
+   * - peak
+     - hart clocks at the ``enc_clk`` period, at most one packet per group
+     - ``peak_dropped_groups``
+     - 0
+   * - burst
+     - an event mix that keeps the funnel at two flits per cycle
+     - ``axi_beat_pct``
+     - 100
+
+The workload offers 4 x 750/900 x 1/8 = 0.42 packets per ``enc_clk`` cycle,
+0.4 to 0.8 flits against the two flits that one beat carries, and its
+activity gives the power. The peak run passes only if each partition takes a
+group each cycle. The burst run keeps staging writes and burst reads at full
+rate together, and its figure is the lowest share of cycles that carry a W
+beat within one burst. The other runs drive the cases listed in *Tuxford-TE
+design review*, including each reset alone in mid-traffic and an access in
+the first cycle after each reset ends.
+
+The project's scripts cover the rest: a scan shift simulation through
+all chains, a four-state simulation in which no control output is unknown
+after reset, flat timing across the hierarchy, and the targets below that
+``signoff`` does not measure.
+
+Targets
+-------
+
+The targets apply at SS, 0.63 V and 100 C with 5% OCV, with hold also at FF,
+and must be met at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup and hold
+     - met in func and shift
+   * - ``enc_clk`` insertion delay to any flop or macro pin
+     - 600 ps
+   * - skew, apart from scheduled offsets
+     - 100 ps
+   * - scheduled offset, with its path and reason
+     - 150 ps
+   * - routed tree against the schedule
+     - 25 ps
+   * - encode latency, FIFO output to funnel, without contention
+     - 11 cycles
+   * - hold buffers, share of standard-cell area
+     - 8% in the partitions, 10% at the top
+   * - SLVT cells, share of cells
+     - 32%
+   * - starting utilization of the partitions
+     - 52%
+   * - channels at the top
+     - 12 um
+   * - static IR drop per rail
+     - 3% (0.5% partition, 2.5% top)
+   * - keep-out and pin sides
+     - unchanged from this floorplan
