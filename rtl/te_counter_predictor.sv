@@ -12,10 +12,12 @@ module te_counter_predictor
 
   input  logic                                   active,
   input  logic                                   sync,
-  input  logic [1:0]                             served,
+  input  logic [COUNTER_BANKS-1:0]               bank_first,
+  input  logic [COUNTER_BANKS-1:0]               bank_second,
+  input  logic [COUNTER_BANKS-1:0][ROW_BITS-1:0] bank_row,
   input  logic [1:0][BANK_BITS-1:0]              bank,
-  input  logic [1:0][ROW_BITS-1:0]               row,
   input  logic [1:0][COLUMN_BITS-1:0]            column,
+  input  logic [1:0][COUNTER_COLUMNS-1:0]        column_select,
   input  logic [1:0]                             taken,
 
   output logic [1:0]                             hit
@@ -29,19 +31,11 @@ module te_counter_predictor
   logic [COUNTER_BANKS-1:0] stored_valid;
   logic [COUNTER_BANKS-1:0] bypass_hit;
   logic [COUNTER_BANKS-1:0] bypass_valid;
-  logic [COUNTER_BANKS-1:0][ROW_BITS-1:0] bypass_row;
-  logic [COUNTER_BANKS-1:0] bypass_full;
-  logic [COUNTER_BANKS-1:0][1:0] bypass_used;
-  logic [COUNTER_BANKS-1:0][1:0][COLUMN_BITS-1:0] bypass_column;
-  logic [COUNTER_BANKS-1:0][1:0][1:0] bypass_value;
-  logic [1:0][COUNTER_COLUMNS-1:0] column_select;
-  logic [1:0][1:0] new_value;
+  logic [COUNTER_BANKS-1:0][1:0] bank_current;
+  logic [COUNTER_BANKS-1:0][1:0] bank_second_value;
+  logic same_counter;
 
-  for (genvar k = 0; k < 2; k++) begin : g_column_select
-    for (genvar c = 0; c < COUNTER_COLUMNS; c++) begin : g_column
-      assign column_select[k][c] = column[k] == COLUMN_BITS'(c);
-    end
-  end
+  assign same_counter = bank[1] == bank[0] && column[1] == column[0];
 
   for (genvar b = 0; b < COUNTER_BANKS; b++) begin : g_bank
     logic [COUNTER_ROWS-1:0] row_select;
@@ -50,6 +44,14 @@ module te_counter_predictor
     logic [63:0] write_mask;
     logic [COUNTER_COLUMNS-1:0] touched;
     logic [COUNTER_COLUMNS-1:0] column_mask;
+    logic [ROW_BITS-1:0] last_row;
+    logic last_full;
+    logic [1:0] last_used;
+    logic [1:0][COLUMN_BITS-1:0] last_column;
+    logic [1:0][1:0] last_value;
+    logic [1:0][1:0] current;
+    logic [1:0] second_value;
+    logic [1:0][1:0] new_value;
 
     te_counter_bank u_ram (
       .clk(enc_clk),
@@ -62,10 +64,11 @@ module te_counter_predictor
       .write_mask(write_mask)
     );
 
-    assign first[b] = active && served[0] && bank[0] == BANK_BITS'(b);
-    assign second[b] = active && served[1] && bank[1] == BANK_BITS'(b);
+    // the bank decode and the row choice are registered with the group
+    assign first[b] = active && bank_first[b];
+    assign second[b] = active && bank_second[b];
     assign write[b] = first[b] || second[b];
-    assign write_row[b] = first[b] ? row[0] : row[1];
+    assign write_row[b] = bank_row[b];
 
     for (genvar r = 0; r < COUNTER_ROWS; r++) begin : g_row
       assign row_select[r] = write_row[b] == ROW_BITS'(r);
@@ -73,13 +76,75 @@ module te_counter_predictor
 
     // a sync group sees every row at its initial value
     assign stored_valid[b] = (valid_bits & row_select) != '0 && !sync;
-    assign bypass_hit[b] = bypass_valid[b] && bypass_row[b] == write_row[b] && !sync;
+    assign bypass_hit[b] = bypass_valid[b] && last_row == write_row[b] && !sync;
 
     // An invalid row is written whole with 1 in its other counters. Its
     // bypass cannot hit, because the write that fills the bypass also sets
     // the valid bit.
     assign touched = ({COUNTER_COLUMNS{first[b]}} & column_select[0]) | ({COUNTER_COLUMNS{second[b]}} & column_select[1]);
     assign column_mask = stored_valid[b] ? touched : '1;
+
+    // Bypass of the write made on the edge that read the next group's row.
+    // It keeps the written counters, and whether the rest of the row was
+    // written with the initial value.
+    logic bypass_clk;
+
+    te_clock_gate u_bypass_gate (
+      .clk(enc_clk),
+      .enable(advance && write[b]),
+      .test_enable(scan_en),
+      .gated_clk(bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+      last_row <= write_row[b];
+      last_full <= !stored_valid[b];
+      last_used <= {second[b], first[b]};
+      last_column <= column;
+      last_value <= new_value;
+    end
+
+    // Counters of this bank, as if both branches were in it. Each bank
+    // updates its own row, so the bank choice stays off the write data.
+    for (genvar k = 0; k < 2; k++) begin : g_counter
+      logic [1:0] stored;
+      logic newer_match;
+      logic older_match;
+      logic [1:0] bypassed;
+      logic use_bypass;
+
+      always_comb begin
+        stored = '0;
+        for (int c = 0; c < COUNTER_COLUMNS; c++) begin
+          if (column_select[k][c]) begin
+            stored = stored | ram_data[b][2*c +: 2];
+          end
+        end
+      end
+
+      assign newer_match = last_used[1] && last_column[1] == column[k];
+      assign older_match = last_used[0] && last_column[0] == column[k];
+      assign bypassed = newer_match ? last_value[1] : older_match ? last_value[0] : COUNTER_INIT;
+      assign use_bypass = bypass_hit[b] && (newer_match || older_match || last_full);
+
+      always_comb begin
+        if (use_bypass) begin
+          current[k] = bypassed;
+        end else if (stored_valid[b]) begin
+          current[k] = stored;
+        end else begin
+          current[k] = COUNTER_INIT;
+        end
+      end
+    end
+
+    // same counter twice, in program order
+    assign second_value = same_counter ? new_value[0] : current[1];
+    assign new_value[0] = counter_step(current[0], taken[0]);
+    assign new_value[1] = counter_step(second_value, taken[1]);
+
+    assign bank_current[b] = current[0];
+    assign bank_second_value[b] = second_value;
 
     for (genvar c = 0; c < COUNTER_COLUMNS; c++) begin : g_write
       always_comb begin
@@ -94,38 +159,6 @@ module te_counter_predictor
 
       assign write_mask[2*c +: 2] = {2{column_mask[c]}};
     end
-
-    // Bypass of the write made on the edge that read the next group's row.
-    // It keeps the written counters, and whether the rest of the row was
-    // written with the initial value.
-    logic bypass_clk;
-
-    te_clock_gate u_bypass_gate (
-      .clk(enc_clk),
-      .enable(advance && write[b]),
-      .test_enable(scan_en),
-      .gated_clk(bypass_clk)
-    );
-
-    logic [ROW_BITS-1:0] last_row;
-    logic last_full;
-    logic [1:0] last_used;
-    logic [1:0][COLUMN_BITS-1:0] last_column;
-    logic [1:0][1:0] last_value;
-
-    always_ff @(posedge bypass_clk) begin
-      last_row <= write_row[b];
-      last_full <= !stored_valid[b];
-      last_used <= {second[b], first[b]};
-      last_column <= column;
-      last_value <= new_value;
-    end
-
-    assign bypass_row[b] = last_row;
-    assign bypass_full[b] = last_full;
-    assign bypass_used[b] = last_used;
-    assign bypass_column[b] = last_column;
-    assign bypass_value[b] = last_value;
 
     always_ff @(posedge enc_clk) begin
       if (!enc_reset_n) begin
@@ -154,71 +187,8 @@ module te_counter_predictor
     end
   end
 
-  // counter selection
-  logic [1:0][1:0] current;
-
-  for (genvar k = 0; k < 2; k++) begin : g_counter
-    logic [COUNTER_COLUMNS-1:0] columns;
-    logic [BANK_BITS-1:0] counter_bank;
-    logic [COLUMN_BITS-1:0] counter_column;
-    wire [COUNTER_BANKS-1:0][1:0] bank_stored;
-    wire [COUNTER_BANKS-1:0][1:0] bank_bypassed;
-    wire [COUNTER_BANKS-1:0] bank_use_bypass;
-    logic [1:0] stored;
-    logic [1:0] bypassed;
-
-    assign columns = column_select[k];
-    assign counter_bank = bank[k];
-    assign counter_column = column[k];
-
-    for (genvar b = 0; b < COUNTER_BANKS; b++) begin : g_bank
-      logic [63:0] data;
-      logic [1:0] selected;
-      logic newer_match;
-      logic older_match;
-
-      assign data = ram_data[b];
-
-      always_comb begin
-        selected = '0;
-        for (int c = 0; c < COUNTER_COLUMNS; c++) begin
-          if (columns[c]) begin
-            selected = selected | data[2*c +: 2];
-          end
-        end
-      end
-
-      assign bank_stored[b] = selected;
-      assign newer_match = bypass_used[b][1] && bypass_column[b][1] == counter_column;
-      assign older_match = bypass_used[b][0] && bypass_column[b][0] == counter_column;
-      assign bank_bypassed[b] = newer_match ? bypass_value[b][1] : older_match ? bypass_value[b][0] : COUNTER_INIT;
-      assign bank_use_bypass[b] = bypass_hit[b] && (newer_match || older_match || bypass_full[b]);
-    end
-
-    assign stored = bank_stored[counter_bank];
-    assign bypassed = bank_bypassed[counter_bank];
-
-    always_comb begin
-      if (bank_use_bypass[counter_bank]) begin
-        current[k] = bypassed;
-      end else if (stored_valid[counter_bank]) begin
-        current[k] = stored;
-      end else begin
-        current[k] = COUNTER_INIT;
-      end
-    end
-  end
-
-  // same counter twice, in order
-  logic same_counter;
-  logic [1:0] second_value;
-
-  assign same_counter = bank[1] == bank[0] && column[1] == column[0];
-  assign second_value = same_counter ? new_value[0] : current[1];
-  assign new_value[0] = counter_step(current[0], taken[0]);
-  assign new_value[1] = counter_step(second_value, taken[1]);
-
-  assign hit[0] = current[0][1] == taken[0];
-  assign hit[1] = second_value[1] == taken[1];
+  // hits, from the bank of each branch
+  assign hit[0] = bank_current[bank[0]][1] == taken[0];
+  assign hit[1] = bank_second_value[bank[1]][1] == taken[1];
 
 endmodule

@@ -114,14 +114,14 @@ module te_group_decode
   );
 
   // macro reads on advance only
-  for (genvar bank = 0; bank < COUNTER_BANKS; bank++) begin : g_read
-    logic first;
-    logic second;
+  logic [COUNTER_BANKS-1:0] bank_first;
+  logic [COUNTER_BANKS-1:0] bank_second;
 
-    assign first = branch_served[0] && branch_bank[0] == bank;
-    assign second = branch_served[1] && branch_bank[1] == bank;
-    assign counter_read[bank] = advance && is_group && (first || second);
-    assign counter_row[bank] = first ? branch_row[0] : branch_row[1];
+  for (genvar bank = 0; bank < COUNTER_BANKS; bank++) begin : g_read
+    assign bank_first[bank] = branch_served[0] && branch_bank[0] == bank;
+    assign bank_second[bank] = branch_served[1] && branch_bank[1] == bank;
+    assign counter_read[bank] = advance && is_group && (bank_first[bank] || bank_second[bank]);
+    assign counter_row[bank] = bank_first[bank] ? branch_row[0] : branch_row[1];
   end
 
   assign cache_read = advance && is_group && cache_served;
@@ -158,11 +158,15 @@ module te_group_decode
     end
   end
 
-  // Groups since the last sync. The comparison with the interval is made a
-  // cycle ahead on the next count, to keep it out of the sync decision.
+  // Groups since the last sync. The interval is compared with the held and
+  // the stepped count in parallel, and the sync decision only picks a result.
   logic [15:0] since_step;
   logic since_step_carry;
-  logic [15:0] unused_difference;
+  logic [15:0] unused_held_difference;
+  logic [15:0] unused_step_difference;
+  logic held_reached;
+  logic step_reached;
+  logic first_reached;
   logic interval_reached;
 
   te_adder #(.WIDTH(16)) u_since_step (
@@ -173,25 +177,39 @@ module te_group_decode
     .carry_out(since_step_carry)
   );
 
+  te_adder #(.WIDTH(16)) u_held_compare (
+    .a(since_sync),
+    .b(~cfg_sync_interval),
+    .carry_in(1'b1),
+    .sum(unused_held_difference),
+    .carry_out(held_reached)
+  );
+
+  te_adder #(.WIDTH(16)) u_step_compare (
+    .a(since_step),
+    .b(~cfg_sync_interval),
+    .carry_in(1'b1),
+    .sum(unused_step_difference),
+    .carry_out(step_reached)
+  );
+
+  assign first_reached = cfg_sync_interval[15:1] == '0;
+
   always_comb begin
     if (!(advance && is_group)) begin
       since_next = since_sync;
+      interval_reached = held_reached;
     end else if (sync) begin
       since_next = 16'd1;
+      interval_reached = first_reached;
     end else if (since_step_carry) begin
       since_next = since_sync;
+      interval_reached = held_reached;
     end else begin
       since_next = since_step;
+      interval_reached = step_reached;
     end
   end
-
-  te_adder #(.WIDTH(16)) u_interval_compare (
-    .a(since_next),
-    .b(~cfg_sync_interval),
-    .carry_in(1'b1),
-    .sum(unused_difference),
-    .carry_out(interval_reached)
-  );
 
   always_ff @(posedge enc_clk) begin
     if (!enc_reset_n) begin
@@ -248,10 +266,14 @@ module te_group_decode
     decoded_next.slot_second = slot_second;
     decoded_next.slot_taken = slot_taken;
     decoded_next.slot_next = slot_next;
-    decoded_next.branch_served = item.token ? 2'b00 : branch_served;
     decoded_next.branch_bank = branch_bank;
-    decoded_next.branch_row = branch_row;
     decoded_next.branch_column = branch_column;
+    for (int k = 0; k < 2; k++) begin
+      decoded_next.branch_column_select[k] = COUNTER_COLUMNS'(1) << branch_column[k];
+    end
+    decoded_next.bank_first = item.token ? '0 : bank_first;
+    decoded_next.bank_second = item.token ? '0 : bank_second;
+    decoded_next.bank_row = counter_row;
     decoded_next.branch_taken = branch_taken;
     decoded_next.cache_served = !item.token && cache_served;
     decoded_next.cache_index = cache_index;

@@ -139,8 +139,20 @@ module te_link_queue
     end
   end
 
+  // packet count
+  // The last flit's transfer is registered and counted a cycle later, to
+  // keep the 32-bit increment out of the link_ready cone.
+  logic packet_sent;
   logic [31:0] packets_next;
   logic unused_packets_carry;
+
+  always_ff @(posedge enc_clk) begin
+    if (!enc_reset_n) begin
+      packet_sent <= 1'b0;
+    end else begin
+      packet_sent <= pop && last[0];
+    end
+  end
 
   te_adder #(.WIDTH(32)) u_packets (
     .a(status_packets),
@@ -153,7 +165,7 @@ module te_link_queue
   always_ff @(posedge enc_clk) begin
     if (!enc_reset_n) begin
       status_packets <= '0;
-    end else if (pop && last[0]) begin
+    end else if (packet_sent) begin
       status_packets <= packets_next;
     end
   end

@@ -50,6 +50,38 @@ module te_part
     .rst_n_out(hart_reset_n)
   );
 
+  // configuration registers
+  // The configuration ports are quasi-static and are registered here before
+  // any use, so a change takes effect one cycle later. Every input is delayed
+  // alike, so a flush and a falling enable in one cycle stay together.
+  logic config_enable;
+  logic config_bp_enable;
+  logic config_jtc_enable;
+  logic config_ras_enable;
+  logic [15:0] config_sync_interval;
+  logic config_sync;
+  logic config_flush;
+
+  always_ff @(posedge enc_clk) begin
+    if (!enc_reset_n) begin
+      config_enable <= 1'b0;
+      config_bp_enable <= 1'b1;
+      config_jtc_enable <= 1'b1;
+      config_ras_enable <= 1'b1;
+      config_sync_interval <= '0;
+      config_sync <= 1'b0;
+      config_flush <= 1'b0;
+    end else begin
+      config_enable <= cfg_enable;
+      config_bp_enable <= cfg_bp_enable;
+      config_jtc_enable <= cfg_jtc_enable;
+      config_ras_enable <= cfg_ras_enable;
+      config_sync_interval <= cfg_sync_interval;
+      config_sync <= cfg_sync;
+      config_flush <= cfg_flush;
+    end
+  end
+
   // retire FIFO
   logic enc_ready;
   logic fifo_read;
@@ -84,8 +116,8 @@ module te_part
     .enc_reset_n(enc_reset_n),
     .scan_en(scan_en),
     .advance(advance),
-    .cfg_enable(cfg_enable),
-    .cfg_flush(cfg_flush),
+    .cfg_enable(config_enable),
+    .cfg_flush(config_flush),
     .hart_in_reset(hart_in_reset),
     .fifo_not_empty(fifo_not_empty),
     .fifo_data(fifo_data),
@@ -108,11 +140,11 @@ module te_part
     .enc_reset_n(enc_reset_n),
     .scan_en(scan_en),
     .advance(advance),
-    .cfg_bp_enable(cfg_bp_enable),
-    .cfg_jtc_enable(cfg_jtc_enable),
-    .cfg_ras_enable(cfg_ras_enable),
-    .cfg_sync_interval(cfg_sync_interval),
-    .cfg_sync(cfg_sync),
+    .cfg_bp_enable(config_bp_enable),
+    .cfg_jtc_enable(config_jtc_enable),
+    .cfg_ras_enable(config_ras_enable),
+    .cfg_sync_interval(config_sync_interval),
+    .cfg_sync(config_sync),
     .item_valid(item_valid),
     .item(item),
     .counter_read(counter_read),
@@ -142,10 +174,12 @@ module te_part
     .read_row(counter_row),
     .active(predict_active),
     .sync(decoded.info.sync),
-    .served(decoded.branch_served),
+    .bank_first(decoded.bank_first),
+    .bank_second(decoded.bank_second),
+    .bank_row(decoded.bank_row),
     .bank(decoded.branch_bank),
-    .row(decoded.branch_row),
     .column(decoded.branch_column),
+    .column_select(decoded.branch_column_select),
     .taken(decoded.branch_taken),
     .hit(branch_hit)
   );

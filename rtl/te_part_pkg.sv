@@ -66,23 +66,25 @@ package te_part_pkg;
 
   // E1 output
   typedef struct packed {
-    te_group_info_t                 info;
-    logic [SLOTS-1:0][2:0]          slot_class;
-    logic [SLOTS-1:0]               slot_second;
-    logic [SLOTS-1:0]               slot_taken;
-    te_address_t [SLOTS-1:0]        slot_next;
-    logic [1:0]                     branch_served;
-    logic [1:0][BANK_BITS-1:0]      branch_bank;
-    logic [1:0][ROW_BITS-1:0]       branch_row;
-    logic [1:0][COLUMN_BITS-1:0]    branch_column;
-    logic [1:0]                     branch_taken;
-    logic                           cache_served;
-    logic [JTC_INDEX_BITS-1:0]      cache_index;
-    logic [JTC_TAG_BITS-1:0]        cache_tag;
-    te_address_t                    cache_target;
-    logic [1:0]                     stack_served;
-    logic [1:0]                     stack_push;
-    te_address_t [1:0]              stack_value;
+    te_group_info_t                          info;
+    logic [SLOTS-1:0][2:0]                   slot_class;
+    logic [SLOTS-1:0]                        slot_second;
+    logic [SLOTS-1:0]                        slot_taken;
+    te_address_t [SLOTS-1:0]                 slot_next;
+    logic [1:0][BANK_BITS-1:0]               branch_bank;
+    logic [1:0][COLUMN_BITS-1:0]             branch_column;
+    logic [1:0][COUNTER_COLUMNS-1:0]         branch_column_select;
+    logic [COUNTER_BANKS-1:0]                bank_first;
+    logic [COUNTER_BANKS-1:0]                bank_second;
+    logic [COUNTER_BANKS-1:0][ROW_BITS-1:0]  bank_row;
+    logic [1:0]                              branch_taken;
+    logic                                    cache_served;
+    logic [JTC_INDEX_BITS-1:0]               cache_index;
+    logic [JTC_TAG_BITS-1:0]                 cache_tag;
+    te_address_t                             cache_target;
+    logic [1:0]                              stack_served;
+    logic [1:0]                              stack_push;
+    te_address_t [1:0]                       stack_value;
   } te_decoded_t;
 
   // E2 output
