@@ -351,7 +351,7 @@ new value.
 Return stack
 ~~~~~~~~~~~~
 
-The return stack has ``RAS_DEPTH`` entries (32) of 47-bit halfword
+The return stack has ``RAS_DEPTH`` entries (16) of 47-bit halfword
 addresses. A call (kinds 3 and 5) pushes its return address. When the stack
 is full the push overwrites the oldest entry. A return (kind 6) pops: if the
 stack is empty, or the popped address differs from the target, a TARGET

@@ -50,9 +50,10 @@ The partition ``te_part`` is hardened once and placed four times by the top
 
 The whole block is 4 x 26,000 + 16,000 = 120,000 placed instances and
 4 x 5 + 4 = 24 macros. The return stack depth ``RAS_DEPTH`` in ``te_pkg``
-moves the size most. It is planned at 32 and may be set from 16 to 48. It is
-a package constant, set once after the first synthesis to bring ``te_part``
-nearest to 26,000 cells.
+moves the size most. It was planned at 32 and may be set from 16 to 48. It
+is a package constant, set once after the first synthesis to bring
+``te_part`` nearest to 26,000 cells. The first synthesis gave 28,666 cells at
+32 entries and 26,229 at 16 (run r01), so it is 16.
 
 Clocks and modes
 ----------------

@@ -1,7 +1,7 @@
 package te_pkg;
 
   // return stack depth, the sizing parameter (16 to 48)
-  localparam int RAS_DEPTH = 32;
+  localparam int RAS_DEPTH = 16;
 
   // retire group
   localparam int GROUP_BITS = 180;
