@@ -1,0 +1,191 @@
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT := $(CURDIR)
+BUILD := build/flow
+STAMPS := $(BUILD)/stamps
+NUM_CORES := 4
+
+# DFFHQx4 has no scan twin, and the platform's own list is replaced on the
+# command line because its config.mk overwrites any design setting.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT=$(PROJECT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+PART_WORK := $(PROJECT)/$(BUILD)/te_part
+PART_RESULTS := $(BUILD)/te_part/results/asap7/te_part/base
+PART_LOGS := $(BUILD)/te_part/logs/asap7/te_part/base
+PART_VIEWS := $(BUILD)/te_part/views
+PART = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/config.mk WORK_HOME=$(PART_WORK)
+
+TOP_WORK := $(PROJECT)/$(BUILD)/te_top
+TOP_RESULTS := $(BUILD)/te_top/results/asap7/te_top/base
+TOP_LOGS := $(BUILD)/te_top/logs/asap7/te_top/base
+TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/config.mk WORK_HOME=$(TOP_WORK)
+TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(PART_VIEWS)
+
+.PHONY: all part top part-synth part-floorplan part-gp part-place part-abstract part-report \
+  top-synth top-floorplan top-pins top-place top-report flow-check check-floorplan \
+  check-floorplan-top check-pins-top check-floorplan-bad \
+  bench early ci clean FORCE
+
+all: part top
+
+part: part-place part-abstract
+top: top-place
+
+# A stage reruns when the content of its inputs changes. Each stamp holds a
+# hash of its inputs and is rewritten only when the hash differs, so a fresh
+# clone, whose files are all new, reuses the build folder it is given.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(DONT_USE_CELLS) $(NUM_CORES)'; sha256sum $(sort $(1)); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(STAMPS)/%.sha: FORCE
+	$(call stamp,$(STAMP_$*))
+
+FORCE:
+
+RTL := $(sort $(wildcard rtl/*.sv))
+PART_SDC := $(sort $(wildcard constraints/te_part_*.sdc))
+TOP_SDC := $(sort $(wildcard constraints/te_top_*.sdc))
+
+STAMP_part-synth = $(RTL) flow/te_part/config.mk
+STAMP_part-floorplan = $(PART_SDC) flow/te_part/config.mk flow/te_part/macros.tcl \
+  flow/te_part/pdn.tcl flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
+STAMP_part-gp = $(PART_SDC) flow/te_part/config.mk flow/te_part/pins.tcl \
+  flow/scripts/scan_stitch.tcl flow/scripts/trace.tcl
+STAMP_part-place = flow/te_part/config.mk flow/scripts/connect_supplies.tcl
+STAMP_part-abstract = $(PART_SDC) flow/scripts/abstract.tcl
+STAMP_top-synth = $(RTL) flow/te_top/config.mk
+STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl \
+  flow/te_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/trace.tcl
+STAMP_top-pins = $(TOP_SDC) flow/te_top/config.mk flow/te_top/pins.tcl
+STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/scripts/scan_stitch.tcl \
+  flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
+
+# partition
+part-synth: $(PART_RESULTS)/1_2_yosys.v
+$(PART_RESULTS)/1_2_yosys.v: $(STAMPS)/part-synth.sha
+	$(PART) do-yosys-canonicalize do-yosys
+
+# The constraints are read afresh from the floorplan on, so that a change to
+# them does not repeat synthesis.
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+$(PART_RESULTS)/2_floorplan.odb: $(PART_RESULTS)/1_2_yosys.v $(STAMPS)/part-floorplan.sha
+	cp constraints/te_part_flow.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART) do-1_synth
+	$(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/core_size.tcl RUN_LOG_NAME_STEM=2_0_core_size
+	$(PART) do-floorplan
+
+part-gp: $(PART_RESULTS)/3_3_place_gp.odb
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_RESULTS)/2_floorplan.odb $(STAMPS)/part-gp.sha
+	$(PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+part-place: $(PART_RESULTS)/3_place.odb
+$(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb $(STAMPS)/part-place.sha
+	$(PART) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Each corner's view is written in a session of its own, because with both
+# corners loaded the fast view takes the slow clock-to-output delays.
+part-abstract: $(PART_VIEWS)/te_part_slow.lib
+$(PART_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-abstract.sha
+	mkdir -p $(PART_VIEWS)
+	for corner in fast typical slow; do \
+	  $(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_VIEWS) > /dev/null || exit 1; \
+	done
+
+# top
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
+$(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha
+	$(TOP) do-yosys-canonicalize do-yosys
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-floorplan.sha
+	cp constraints/te_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_PLACE) do-1_synth
+	$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(TOP_PLACE) do-floorplan
+
+top-pins: $(TOP_RESULTS)/3_2_place_iop.odb
+$(TOP_RESULTS)/3_2_place_iop.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-pins.sha
+	$(TOP_PLACE) do-3_1_place_gp_skip_io do-3_2_place_iop
+
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(STAMPS)/top-place.sha
+	$(TOP_PLACE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed timing of each mode at both corners, with the committed constraints
+part-report: $(PART_RESULTS)/3_place.odb
+	for mode in func shift; do \
+	  $(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_report_$$mode \
+	    REPORT_DB=$(PROJECT)/$(PART_RESULTS)/3_place.odb REPORT_MODE=$$mode > /dev/null || exit 1; \
+	  grep -h "^timing\|^cells" $(PART_LOGS)/3_report_$$mode.log; \
+	done
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	for mode in func shift; do \
+	  $(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/flow/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_report_$$mode \
+	    REPORT_DB=$(PROJECT)/$(TOP_RESULTS)/3_place.odb REPORT_MODE=$$mode > /dev/null || exit 1; \
+	  grep -h "^timing\|^cells" $(TOP_LOGS)/3_report_$$mode.log; \
+	done
+
+# checks
+flow-check: $(PART_RESULTS)/3_place.odb
+	$(PART) run RUN_SCRIPT=$(PROJECT)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_DB=$(PROJECT)/$(PART_RESULTS)/3_place.odb
+
+check-floorplan: $(PART_RESULTS)/3_place.odb
+	$(PART) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(PROJECT)/$(PART_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(PART_RESULTS)/2_floorplan.odb
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.odb
+	$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(PROJECT)/$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(TOP_RESULTS)/2_floorplan.odb
+
+# The top's floorplan, keep-out and pins as soon as the pins are placed, before
+# the long global placement and the scan chains.
+check-pins-top: $(TOP_RESULTS)/3_2_place_iop.odb
+	$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_pins \
+	  CHECK_DB=$(PROJECT)/$(TOP_RESULTS)/3_2_place_iop.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(TOP_RESULTS)/2_floorplan.odb \
+	  CHECK_CHAINS=0
+
+# The bad case moves a pin, turns a macro and lifts the routing layer on a
+# copy in memory, and the check must run through and refuse it.
+check-floorplan-bad: $(PART_RESULTS)/3_place.odb
+	-$(PART) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DB=$(PROJECT)/$(PART_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(PART_RESULTS)/2_floorplan.odb \
+	  CHECK_DAMAGE=$(PROJECT)/tests/cases/floorplan_bad.tcl > /dev/null
+	@grep "^FAIL" $(PART_LOGS)/check_floorplan_bad.log
+	@grep -q "^[1-9][0-9]* failed$$" $(PART_LOGS)/check_floorplan_bad.log
+	@echo "the check refused the bad floorplan"
+
+SIGNOFF := signoff
+
+bench:
+	$(SIGNOFF) run signoff/te_part.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/te_top.toml --only lock,design,bench
+
+early: $(PART_RESULTS)/3_place.odb $(PART_VIEWS)/te_part_slow.lib $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/te_part.toml --early $(PART_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/te_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# Every step runs even when an earlier one fails, and the count closes the log.
+CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)

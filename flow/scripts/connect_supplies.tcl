@@ -1,0 +1,2 @@
+# Cells added by repair join the supply nets by the grid's global rules.
+global_connect
