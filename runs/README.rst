@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is one run of the project's flow or checks. Timing is read at the
+stage reached, at SS for setup and FF for hold, with 5% OCV, the 10% derate on
+the typical-only SRAM views and placement parasitics, so every figure here
+before routing is an estimate. Overflow and DRC counts need global and
+detailed routing, which no run has reached yet. Cell area excludes macros and
+taps. The record of each run that decided something is in the file named in
+the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01
+     - 1bb32ab
+     - both
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - r01_first_synthesis.rst
+   * - r02
+     - before 12bdfb0
+     - ``te_part``
+     - placement
+     - -210.4
+     - -10,577
+     - -4.0
+     - not run
+     - not run
+     -
+     - r02_part_first_placement.rst
+   * - r03a
+     - 12bdfb0
+     - ``te_part``
+     - placement
+     - -22.0
+     - -1,199
+     - -5.3
+     - not run
+     - not run
+     - 4,623
+     - r03_part_placement_rtl_timing.rst
+   * - r03b
+     - 1bb32ab
+     - ``te_part``
+     - placement
+     - 32.3
+     - 0
+     - -9.5
+     - not run
+     - not run
+     - 4,643
+     - r03_part_placement_rtl_timing.rst
+   * - r05
+     - dbea210
+     - ``te_part``
+     - placement
+     - 24.3
+     - 0
+     - -5.3
+     - not run
+     - not run
+     - 4,169
+     - r05_placement_both_levels.rst
+   * - r05
+     - dbea210
+     - ``te_top``
+     - placement
+     - 104.9
+     - 0
+     - 13.2
+     - not run
+     - not run
+     - 2,466
+     - r05_placement_both_levels.rst
