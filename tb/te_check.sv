@@ -27,8 +27,7 @@ package te_check;
     EV_DISABLE,
     EV_HART_RESET,
     EV_FLUSH,
-    EV_SYNC_REQUEST,
-    EV_ENC_RESET
+    EV_SYNC_REQUEST
   } event_kind_t;
 
   typedef struct {
@@ -108,15 +107,20 @@ package te_check;
     bit        time_known;
     bit        time_pending;
     longint    time_value;
-    bit        last_was_time;
     longint    packets;
     longint    time_packets;
     bit [63:0] flit_log [$];
     bit        keep_flits;
+    longint    idle_limit;
+    longint    last_stored;
+    longint    last_arrival;
+    longint    recent [$];
 
     function new(te_record record);
       this.record = record;
       keep_flits = 0;
+      idle_limit = -1;
+      last_stored = -1;
       restart(STORED_EPOCH, 0, 0);
       for (int h = 0; h < 4; h++)
         record.packets[h].delete();
@@ -127,7 +131,7 @@ package te_check;
       in_packet = 0;
       time_known = 0;
       time_pending = 0;
-      last_was_time = 0;
+      last_stored = -1;
       epoch_base = base;
       s.kind = kind;
       s.cycle = cycle;
@@ -140,6 +144,21 @@ package te_check;
         s.hart = h;
         record.packets[h].push_back(s);
       end
+    endfunction
+
+    // an idle spell that starts at one of the last 'count' packets and ends before 'issued'
+    function bit quiet_before(longint issued, longint idle, int count);
+      for (int k = recent.size() - count - 1; k < recent.size(); k++) begin
+        longint expiry;
+        if (k < 0)
+          continue;
+        expiry = recent[k] + idle;
+        if (expiry > issued + TOLERANCE)
+          continue;
+        if (k + 1 == recent.size() || recent[k + 1] + TOLERANCE >= expiry)
+          return 1;
+      end
+      return 0;
     endfunction
 
     function void beat(bit [127:0] data, longint cycle);
@@ -209,6 +228,16 @@ package te_check;
       if (epoch_base + t > cycle + TOLERANCE)
         fail($sformatf("stream: %s at flit %0d has time %0d after its arrival (%0d)", type_name(kind), index, t, cycle - epoch_base));
 
+      // a quiet spell longer than the idle timeout must have written the packet before it
+      if (idle_limit > 0 && last_stored >= 0 && epoch_base + t - last_stored > idle_limit && last_arrival > last_stored + idle_limit)
+        fail($sformatf("stream: packet stored at cycle %0d written at cycle %0d, although none followed for %0d cycles", last_stored,
+                       last_arrival, epoch_base + t - last_stored));
+      last_stored = epoch_base + t;
+      last_arrival = cycle;
+      recent.push_back(last_stored);
+      if (recent.size() > 64)
+        void'(recent.pop_front());
+
       s.kind = STORED_PACKET;
       s.packet.header = h;
       s.packet.flit1 = f1;
@@ -249,7 +278,6 @@ package te_check;
     int            total_groups;
     int            total_dropped;
     int            slack;
-    bit [2:0]      epoch_enables;
 
     function new(te_record record, int hart);
       this.record = record;
@@ -273,7 +301,6 @@ package te_check;
       total_groups = 0;
       total_dropped = 0;
       slack = 0;
-      epoch_enables = 3'b111;
     endfunction
 
     function te_hart_check clone();
@@ -293,7 +320,6 @@ package te_check;
       c.epoch_dropped = epoch_dropped;
       c.total_groups = total_groups;
       c.total_dropped = total_dropped;
-      c.epoch_enables = epoch_enables;
       return c;
     endfunction
 
@@ -870,6 +896,9 @@ package te_check;
           break;
         k++;
       end
+      if (verbose && !silent)
+        $display("  hart %0d places %s: bound %0d, %0d places from group %0d", hart, stored_text(next_packet), bound, fits.size(),
+                 fits.size() != 0 ? fits[0] : -1);
       if (fits.size() == 0)
         return 0;
 

@@ -784,7 +784,7 @@ package te_stimulus;
     endfunction
 
     // one cache index, changing targets
-    function void cache_runs(ref group_t out [$], input haddr_t j, int rounds);
+    function void cache_runs(ref group_t out [$], input haddr_t j, int rounds, bit with_pairs = 1);
       haddr_t targets [3];
       haddr_t alias_jump = j ^ (47'd1 << 12);
       foreach (targets[t])
@@ -801,7 +801,8 @@ package te_stimulus;
               b.start(j - 2);
               b.add(K_OTHER, 1, 0);
               b.add(K_ICALL, 1, 1, target);
-              b.add(K_IJUMP, 1, 1, targets[0]);
+              if (with_pairs)
+                b.add(K_IJUMP, 1, 1, targets[0]);
             end
             default: begin
               b.start(j);
@@ -872,6 +873,18 @@ package te_stimulus;
       end
     endfunction
 
+    // one branch per group on one counter, outcomes in runs
+    function void counter_runs(ref group_t out [$], input haddr_t x, int groups);
+      bit taken = 1;
+      for (int n = 0; n < groups; n++) begin
+        if (rng.percent(25))
+          taken = !taken;
+        b.start(x);
+        b.add(K_BRANCH, 1, taken, x);
+        out.push_back(b.finish());
+      end
+    endfunction
+
     // branches across one row
     function void one_row(ref group_t out [$], input haddr_t row_base, int rounds);
       for (int r = 0; r < rounds; r++) begin
@@ -900,20 +913,56 @@ package te_stimulus;
       out.push_back(b.finish());
     endfunction
 
-    // slot addresses carrying across every bit, for bp_enable low
+    // slot addresses carrying across every bit, from the group address and from each target, for bp_enable low
     function void carries(ref group_t out [$], input int lowest, int highest);
       for (int k = lowest; k <= highest; k++) begin
-        for (int position = 0; position < 3; position++) begin
-          haddr_t a = (k == 47 ? '0 : (47'd1 << k)) - haddr_t'(rng.range(1, 7));
-          b.start(a);
-          for (int n = 0; n < position; n++)
-            b.add(K_OTHER, 2'(rng.below(4)), 0);
-          b.add(K_BRANCH, 2'(rng.below(4)), 0);
-          b.add(K_OTHER, 2'(rng.below(4)), 0);
-          if (b.slots < 4)
-            b.add(K_BRANCH, 2'(rng.below(4)), 0);
-          out.push_back(b.finish());
+        for (int jumps = 0; jumps < 3; jumps++) begin
+          for (int slot = 1; slot < 4 - jumps; slot++) begin
+            for (int offset = 0; offset < 3; offset++) begin
+              bit [1:0] sizes [4];
+              haddr_t a = k == 47 ? '0 : (47'd1 << k);
+              foreach (sizes[n])
+                sizes[n] = 2'(rng.below(4));
+              for (int n = 0; n < slot; n++)
+                a = a - haddr_t'(sizes[n]) - 1;
+              a = a + haddr_t'(offset);
+              if (jumps == 0) begin
+                b.start(a);
+              end else begin
+                b.start(a ^ (47'd1 << 40));
+                if (jumps == 2)
+                  b.add(K_JUMP, 2'(rng.below(4)), 1, a ^ (47'd1 << 39));
+                b.add(K_JUMP, 2'(rng.below(4)), 1, a);
+              end
+              for (int n = 0; n < slot; n++)
+                b.add(n == 0 ? K_BRANCH : K_OTHER, sizes[n], 0);
+              if (b.slots < 4)
+                b.add(K_BRANCH, sizes[slot], 0);
+              out.push_back(b.finish());
+            end
+          end
         end
+      end
+    endfunction
+
+    // one packet every so many groups, for bp_enable low
+    function void spaced_events(ref group_t out [$], input haddr_t base, int groups, int every, int long_permille);
+      haddr_t pc = base;
+      for (int n = 0; n < groups; n++) begin
+        b.start(pc);
+        if (n % every == 0) begin
+          if (rng.permille(long_permille))
+            b.add(K_JUMP, 1, 1, b.pc + (47'd1 << 36) + haddr_t'(rng.below(4096)));
+          else
+            b.add(K_OTHER, 1, 0);
+          b.add(K_BRANCH, 1, 0);
+        end else begin
+          b.add(K_OTHER, 1, 0);
+          b.add(K_OTHER, 0, 0);
+        end
+        b.add(K_OTHER, 1, 0);
+        out.push_back(b.finish());
+        pc = b.pc;
       end
     endfunction
 

@@ -287,6 +287,7 @@ module te_tb;
   longint     b_time_q [$];
   int         beats_in_burst;
   longint     burst_first_cycle;
+  longint     burst_first_packet = 0;
   int         outstanding;
   int         bursts_accepted;
   int         bursts_done;
@@ -295,7 +296,6 @@ module te_tb;
   bit [47:0]  expect_addr;
   bit         expect_known;
   int         sink_wraps;
-  longint     first_wrap_cycle;
   int         min_beat_pct;
   bit         measure_beats;
   longint     measured_beats = 0;
@@ -364,8 +364,6 @@ module te_tb;
     expect_addr = addr + 48'(bytes);
     if (expect_addr == region_end) begin
       expect_addr = m_base;
-      if (sink_wraps == 0)
-        first_wrap_cycle = enc_cycle;
       sink_wraps++;
     end
     aw_addr_q.push_back(addr);
@@ -385,6 +383,10 @@ module te_tb;
       bit last = w_last_q.pop_front();
       bit [127:0] data = w_data_q.pop_front();
       longint cycle = w_cycle_q.pop_front();
+      if (beats_in_burst == 0) begin
+        burst_first_cycle = cycle;
+        burst_first_packet = stream.packets;
+      end
       sink_memory[longint'(addr >> 4)] = data;
       stream.beat(data, cycle);
       beats_written++;
@@ -394,17 +396,14 @@ module te_tb;
         last_measured_cycle = cycle;
         measured_beats++;
       end
-      if (beats_in_burst == 0)
-        burst_first_cycle = cycle;
       beats_in_burst++;
       if (last != (beats_in_burst == aw_len_q[0] + 1))
         fail($sformatf("cycle %0d: WLAST %0d on beat %0d of a %0d-beat burst", cycle, last, beats_in_burst, aw_len_q[0] + 1));
       if (beats_in_burst == aw_len_q[0] + 1) begin
         int pct = int'(100 * longint'(beats_in_burst) / (cycle - burst_first_cycle + 1));
-        longint newest = stream.epoch_base + (stream.time_value > stream.previous_time ? stream.time_value : stream.previous_time);
-        if (aw_partial_q[0] && (m_idle == 0 || aw_cycle_q[0] + TOLERANCE < newest + longint'(m_idle)))
-          fail($sformatf("cycle %0d: partial burst of %0d beats at %h with no flush, %0d cycles after the newest packet (IDLE_TIMEOUT %0d)",
-                         aw_cycle_q[0], aw_len_q[0] + 1, aw_addr_q[0], aw_cycle_q[0] - newest, m_idle));
+        if (aw_partial_q[0] && (m_idle == 0 || !stream.quiet_before(aw_cycle_q[0], longint'(m_idle), int'(stream.packets - burst_first_packet))))
+          fail($sformatf("cycle %0d: partial burst of %0d beats at %h with no flush and no idle spell of %0d cycles before it",
+                         aw_cycle_q[0], aw_len_q[0] + 1, aw_addr_q[0], m_idle));
         if (measure_beats && pct < min_beat_pct)
           min_beat_pct = pct;
         b_id_q.push_back(aw_id_q[0]);
@@ -500,21 +499,17 @@ module te_tb;
   bit [31:0]   dbg_data [int];
   int          dbg_status [int];
   longint      dbg_cycle [int];
-  longint      dbg_accept [int];
   int          dbg_next_id;
   bit [11:0]   dbg_tag;
   bit          dbg_second;
   int          dbg_gap_pct;
   int          dbg_ready_pct;
-  int          dbg_sent_words;
-  int          dbg_words_of [$];
 
   always @(posedge enc_clk) begin
     if (dbg_req_valid && dbg_req_ready) begin
       if (!enc_rst_n || enc_cycle - epoch_release < 2)
         fail($sformatf("cycle %0d: debug word accepted in reset or before the reset synchronizer released", enc_cycle));
       void'(dbg_words.pop_front());
-      dbg_sent_words++;
     end
     if (!(dbg_req_valid && !dbg_req_ready)) begin
       if (dbg_words.size() != 0 && !(dbg_gap_pct > 0 && bus_rng.percent(dbg_gap_pct))) begin
@@ -750,7 +745,6 @@ module te_tb;
     @(posedge enc_clk);
     #(phase * period_ns);
     enc_rst_n = 0;
-    record.add_event(EV_ENC_RESET, -1, enc_cycle);
     stream.restart(STORED_EPOCH, enc_cycle, enc_cycle);
     dbg_expects.delete();
     dbg_words.delete();
@@ -810,7 +804,8 @@ module te_tb;
 
   task automatic start_programs(profile_t profile, int stall);
     for (int h = 0; h < 4; h++) begin
-      te_program code = new(hart_rng[h], profile, 47'h0000_0080_0000 + haddr_t'(h) * 47'h0000_0010_0000, h == 2);
+      haddr_t bases [4] = '{47'h0000_0080_0000, 47'h7fff_fff8_0000, 47'h0000_00a0_0000, 47'h0000_ffff_f000};
+      te_program code = new(hart_rng[h], profile, bases[h], h == 2);
       source[h].former = new(hart_rng[h], code);
       stall_pct[h] = stall;
       offering[h] = 1;
@@ -1157,7 +1152,7 @@ module te_tb;
     configure_sink(48'h0000_1234_5e80, 32'h0000_1a30, 32'h0002_f306);
     reg_write(REG_SYNC_INTERVAL, 302);
     enable_all();
-    start_programs(noisy_profile(), 0);
+    start_programs(noisy_profile(), 45);
     while (sink_wraps == 0)
       wait_ns(50);
     reg_expect(REG_STATUS, STATUS_WRAPPED, STATUS_WRAPPED);
@@ -1185,11 +1180,20 @@ module te_tb;
       offering[h] = 1;
     wait_ns(6000);
     stop_harts();
-    final_disable = enc_cycle;
     disable_tracing("wrap, third region");
     reg_expect(REG_SINK_WPTR_LO, expect_addr[31:0]);
     reg_expect(REG_SINK_WPTR_HI, {16'b0, expect_addr[47:32]});
     decode_surviving(phase_start);
+
+    // a region larger than 64 KB, not wrapped
+    configure_sink(48'h0000_0000_ff00, 32'h0001_1000, 32'h0000_300f);
+    enable_all();
+    for (int h = 0; h < 4; h++)
+      offering[h] = 1;
+    wait_ns(3000);
+    stop_harts();
+    final_disable = enc_cycle;
+    disable_tracing("wrap, large region");
     finish_run(0);
   endtask
 
@@ -1360,6 +1364,7 @@ module te_tb;
     wait_ns(400);
 
     // idle timeout
+    stream.idle_limit = 80 + 40;
     stop_harts();
     repeat (80 + 400) @(posedge enc_clk);
     begin
@@ -1398,6 +1403,7 @@ module te_tb;
     // base and size are refused while data is staged
     for (int h = 0; h < 4; h++)
       offering[h] = 1;
+    stream.idle_limit = -1;
     axi_hold = 1;
     wait_ns(200);
     set_trace_ctrl(m_trace_ctrl & ~32'h1);
@@ -1412,6 +1418,19 @@ module te_tb;
     enable_all();
     wait_ns(800);
     check_time();
+
+    // Slow two-flit packets, one at a time, must keep the idle timer from expiring.
+    stop_harts();
+    disable_tracing("before the slow packets");
+    configure_sink(48'h0000_7000_0100, 32'h0000_4000, 32'h0000_300f);
+    reg_write(REG_IDLE_TIMEOUT, 64);
+    stream.idle_limit = 64 + 40;
+    enable_all(3'b011);
+    scripts.spaced_events(source[1].scripted, 47'h0000_0900_0000, 1200, 24, 500);
+    run_scripts(4'b0010, 0);
+    scripts.event_mix(source[1].scripted, 47'h0000_0a00_0000, 120, 1000, 1000);
+    run_scripts(4'b0010, 95);
+    stream.idle_limit = -1;
     finish_run();
   endtask
 
@@ -1457,64 +1476,73 @@ module te_tb;
       fail($sformatf("TIME reads %h_%h between cycles %0d and %0d of the epoch", high, low, first, after));
   endtask
 
-  // Harts run at the enc_clk period here, so that groups meet in E2 on consecutive cycles.
+  task automatic run_scripts(bit [3:0] mask, int stall, real limit_ns = 20000);
+    for (int h = 0; h < 4; h++) begin
+      source[h].former = null;
+      stall_pct[h] = stall;
+      offering[h] = mask[h];
+    end
+    wait_scripts(limit_ns);
+    stop_harts();
+  endtask
+
   task automatic test_predictor();
-    run_limit_ns = 40000;
-    for (int h = 0; h < 4; h++)
-      hart_period_ns[h] = period_ns;
+    run_limit_ns = 60000;
     power_up();
     basic_setup(99);
     enable_all();
+
+    // One hart at a time runs at the enc_clk period, so that its groups meet in E2 on consecutive cycles.
     for (int h = 0; h < 4; h++) begin
       haddr_t base = 47'h0000_2000_0000 + haddr_t'(h) * 47'h0010_0000;
-      for (int k = 0; k < 4; k++) begin
-        case ((k + h) % 4)
-          0:
-            for (int bank = 0; bank < 4; bank++)
-              scripts.bank_pairs(source[h].scripted, base + haddr_t'(32 * ((bank + h) % 4)), 120);
-          1:
-            scripts.cache_runs(source[h].scripted, base + 47'h0000_4321 + haddr_t'(h * 5), 150);
-          2:
-            for (int n = 0; n < 2; n++) begin
-              scripts.traps(source[h].scripted, base + 47'h8000 + haddr_t'(n * 4096), 47'h7fff_c000_0000 + haddr_t'(n * 64));
-              scripts.short_loop(source[h].scripted, base + 47'h0001_0010, 7, 3);
-            end
-          default:
-            scripts.one_row(source[h].scripted, base + 47'h0003_3300 + haddr_t'(32 * h), 250);
-        endcase
-      end
+      hart_period_ns[h] = period_ns;
+      scripts.cache_runs(source[h].scripted, base + 47'h0000_4321 + haddr_t'(h * 5), 120, 0);
+      for (int bank = 0; bank < 4; bank++)
+        scripts.counter_runs(source[h].scripted, base + 47'h0000_0100 + haddr_t'(32 * bank), 60);
+      run_scripts(4'b0001 << h, 0);
+      hart_period_ns[h] = 1.333;
     end
-    start_scripts(0);
-    stall_pct[2] = 20;
-    wait_ns(400);
-    reg_write(REG_COMMAND, 32'h2);
-    wait_ns(300);
-    reg_write(REG_COMMAND, 32'h2);
-    wait_scripts(20000);
+
+    // every case on every hart, two harts at a time
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int h = 2 * pair; h < 2 * pair + 2; h++) begin
+        haddr_t base = 47'h0000_3000_0000 + haddr_t'(h) * 47'h0010_0000;
+        for (int bank = 0; bank < 4; bank++)
+          scripts.bank_pairs(source[h].scripted, base + haddr_t'(32 * ((bank + h) % 4)), 80);
+        for (int n = 0; n < 2; n++) begin
+          scripts.traps(source[h].scripted, base + 47'h8000 + haddr_t'(n * 4096), 47'h7fff_c000_0000 + haddr_t'(n * 64));
+          scripts.short_loop(source[h].scripted, base + 47'h0001_0010, 7, 3);
+        end
+        scripts.one_row(source[h].scripted, base + 47'h0003_3300 + haddr_t'(32 * h), 150);
+        scripts.deep_calls(source[h].scripted, base + 47'h0004_0000, RAS_DEPTH + 4 + h);
+        scripts.cache_runs(source[h].scripted, base + 47'h0005_4321, 40);
+      end
+      fork
+        run_scripts(4'b0011 << (2 * pair), 70);
+        begin
+          wait_ns(800);
+          reg_write(REG_COMMAND, 32'h2);
+        end
+      join
+    end
 
     // a SYNC before every group
-    stop_harts();
     reg_write(REG_SYNC_INTERVAL, 1);
     for (int h = 0; h < 4; h++) begin
       haddr_t base = 47'h0000_0400_0000 + haddr_t'(h) * 47'h0010_0000;
-      case (h)
-        0: scripts.predicted_loop(source[h].scripted, base, 120, 1);
-        1: scripts.cache_runs(source[h].scripted, base + 47'h4321, 60);
-        2: scripts.deep_calls(source[h].scripted, base, 12);
-        default: scripts.one_row(source[h].scripted, base + 47'h3300, 120);
-      endcase
+      scripts.counter_runs(source[h].scripted, base, 40);
+      scripts.cache_runs(source[h].scripted, base + 47'h4321, 20);
+      scripts.deep_calls(source[h].scripted, base + 47'h8000, 6);
+      scripts.one_row(source[h].scripted, base + 47'h3300, 40);
     end
-    start_scripts(0);
-    wait_scripts(20000);
+    run_scripts(4'b1111, 92);
 
     // slot address carries, every branch reported
-    stop_harts();
     reg_write(REG_SYNC_INTERVAL, 4096);
     enable_all(3'b011);
     for (int h = 0; h < 4; h++)
       scripts.carries(source[h].scripted, 5, 47);
-    start_scripts(10);
-    wait_scripts(20000);
+    run_scripts(4'b1111, 85);
     finish_run();
   endtask
 
@@ -1598,7 +1626,6 @@ module te_tb;
     expect_known = 0;
     expect_addr = 0;
     sink_wraps = 0;
-    first_wrap_cycle = -1;
     min_beat_pct = 100;
     measure_beats = 0;
     last_aw_cycle = 0;
@@ -1617,7 +1644,6 @@ module te_tb;
     dbg_second = 0;
     dbg_gap_pct = 20;
     dbg_ready_pct = 70;
-    dbg_sent_words = 0;
     final_disable = -1;
     strict_counters = 1;
     check_dropped = 1;
