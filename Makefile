@@ -166,8 +166,8 @@ check-floorplan-bad: $(PART_RESULTS)/3_place.odb
 SIGNOFF := signoff
 
 bench:
-	$(SIGNOFF) run signoff/te_part.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/te_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/te_part.toml -j 8 --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/te_top.toml -j 8 --only lock,design,bench,mutants
 
 early: $(PART_RESULTS)/3_place.odb $(PART_VIEWS)/te_part_slow.lib $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/te_part.toml --early $(PART_RESULTS)/3_place.odb

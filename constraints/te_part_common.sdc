@@ -44,5 +44,6 @@ set group_register [get_pins u_intake.item*/D]
 # A FIFO entry is written on hart_clk and read on enc_clk only after its write
 # pointer has passed the synchronizer, so the read path takes the same bound.
 set_max_delay 1111 -ignore_clock_latency -from $fifo_entries -to $group_register
-# The entry is stable for two enc_clk cycles before it is read.
+# An entry is not written again before its read has come back through the
+# read pointer's synchronizer.
 set_false_path -hold -from $fifo_entries -to $group_register

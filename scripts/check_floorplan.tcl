@@ -340,16 +340,24 @@ foreach {index clock} $chains {
 
 set unchained 0
 set plain 0
+set unenabled 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDFH* $name] && ![dict exists $chained $inst]} {
-    incr unchained
+  if {[string match SDFH* $name]} {
+    if {![dict exists $chained $inst]} {
+      incr unchained
+    }
+    set enable [trace::source [$inst findITerm SE]]
+    if {![string match *dbBTerm* $enable] || [$enable getName] ne "scan_en"} {
+      incr unenabled
+    }
   }
   if {[string match DFFHQN* $name]} {
     incr plain
   }
 }
 verdict [expr {!$unchained && !$plain}] "every flop a scan flop on a chain ($plain plain flops, $unchained scan flops off the chains)"
+verdict [expr {!$unenabled}] "every scan flop enabled from scan_en ($unenabled not)"
 
 set stranded {}
 dict for {flop index} $chained {

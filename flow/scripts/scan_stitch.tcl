@@ -21,6 +21,21 @@ foreach inst [$block getInsts] {
   dict lappend domains $port $inst
 }
 
+# scan enable
+# The scan enables join the net behind scan_en's port buffer only now, so
+# that the floorplan's repair does not chase an unbuffered net of thousands
+# of pins. Repair after placement builds its tree.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set sinks [trace::loads $scan_enable]
+if {[llength $sinks] == 1 && [trace::is_buffer [[lindex $sinks 0] getInst]]} {
+  set scan_enable [[[[lindex $sinks 0] getInst] findITerm Y] getNet]
+}
+dict for {port flops} $domains {
+  foreach flop $flops {
+    [$flop findITerm SE] connect $scan_enable
+  }
+}
+
 # The first stage of a synchronizer is kept next to its second stage, so that
 # its output still feeds only that flop once the chain is stitched.
 set follower {}

@@ -7,11 +7,6 @@ read_db $::env(RESULTS_DIR)/1_synth.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-  error "scan_en has no net"
-}
-
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -38,7 +33,6 @@ foreach inst [$block getInsts] {
   foreach {pin net} $connections {
     [$flop findITerm $pin] connect $net
   }
-  [$flop findITerm SE] connect $scan_enable
   incr swapped
 }
 
