@@ -48,7 +48,8 @@ instance with the partition's SPEF.
 Outline and pins
 ----------------
 
-The outline is a 2.5:1 rectangle, planned at 430 x 172 um. The LEF abstract
+The outline is a 2.5:1 rectangle, planned at 430 x 172 um and built at
+520 x 208 um (see *Tuxford-TE design*, Top floorplan). The LEF abstract
 gives the final outline. The partitions sit in a row along the south edge, in
 the order 0, 1, top logic, 2, 3 from west to east, and the retire ports of
 hart N lie under partition N.

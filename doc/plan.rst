@@ -514,6 +514,21 @@ ends at y = 142 um.
 
 The top routes to M7 and runs its supply grid to M9.
 
+As built
+~~~~~~~~
+
+The sizes above are the plan's, from the estimate of 26,000 cells. The
+partition's first complete synthesis was larger, so its core came out 93.5 um
+wide, and the top's outline was fixed from that synthesis at 2.5 x 208 = 520
+by 208 um (0.108 mm2). The top's core is sized to hold four such partitions,
+four 10 um channels and a central block of 104 um. With the return stack at 16
+entries the partition is now 26,229 cells at synthesis and its core is sized
+at 52% to 77.9 x 136.1 um (die 80.1 x 138.2 um), so the central block and the
+channels at the top have spare width. The keep-out stays at the north-east
+corner of the larger die (x from 500 to 520 um, y from 188 to 208 um). The
+outline can be brought back to about 466 x 186 um before RTL freeze, when it
+becomes a limit.
+
 Power grid
 ----------
 

@@ -5,8 +5,10 @@ Commit dbea210, ``make BUILD=build/r05 part part-report top top-report``. The
 partition was synthesized with ``RAS_DEPTH`` 16 (r01), scan-replaced, placed
 at 52% starting utilization and abstracted; the top was then placed with four
 copies of that abstract. The flow's scan scripts were being edited in the
-working tree while this run read them, so the scan chains of this run are not
-those of a later commit.
+working tree while this run read them, and in this run the scan swap left
+every scan enable unconnected (found by the floorplan check afterwards and
+fixed in commit 6bcd82a). Its timing therefore leaves out the scan-enable
+loads, and run r06 supersedes its figures.
 
 .. list-table::
    :header-rows: 1
