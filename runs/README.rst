@@ -89,3 +89,25 @@ the last column.
      - not run
      - 2,466
      - r05_placement_both_levels.rst
+   * - r06
+     - 6bcd82a
+     - ``te_part``
+     - placement
+     - 5.5
+     - 0
+     - -5.1
+     - not run
+     - not run
+     - 4,173
+     - r06_clean_checkout.rst
+   * - r06
+     - 6bcd82a
+     - ``te_top``
+     - placement
+     - 124.6
+     - 0
+     - 13.1 / 0WNS
+     - not run
+     - not run
+     - 2,507
+     - r06_clean_checkout.rst

@@ -12,7 +12,7 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top placed](runs/images/te_top_placed.png)
 
-The picture is the placed top (run r05): the four partitions along the south
+The picture is the placed top (run r06): the four partitions along the south
 edge, the staging banks in the central block, the register strip along the
 north edge and the keep-out at the north-east corner.
 
@@ -25,25 +25,30 @@ with the run that measured it (runs are listed in [runs/README.rst](runs/README.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `te_part`, func, SS, placed | WNS >= -56 ps (5% of the period) at placement | +24.3 ps, TNS 0 | r05 |
-| setup, `te_top`, func, SS, placed | met | +104.9 ps, TNS 0 | r05 |
+| setup, `te_part`, func, SS, placed | WNS >= -56 ps (5% of the period) at placement | +5.5 ps, TNS 0 | r06 |
+| setup, `te_top`, func, SS, placed | met | +124.6 ps, TNS 0 | r06 |
 | setup and hold, both modes, both levels, routed | met | not built | |
-| hold, FF, placed (before hold repair) | met after clock tree | -5.3 ps (`te_part`), +13.2 ps (`te_top`) | r05 |
+| hold, FF, placed (before hold repair) | met after clock tree | -5.1 ps (`te_part`), +13.1 ps (`te_top`) | r06 |
 | `enc_clk` insertion | <= 600 ps | not built | |
 | skew apart from the schedule | <= 100 ps | not built | |
 | scheduled offsets | <= 150 ps, written with path and reason | not built | |
 | hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | not built | |
-| SLVT share | <= 32% of cells | 8.5% (`te_part`), 6.0% (`te_top`), placed | r05 |
-| starting utilization, `te_part` | 52% | 52.1% | r05 |
-| top channels | <= 12 um | 10 um | r05 |
+| SLVT share | <= 32% of cells | 9.8% (`te_part`), 5.9% (`te_top`), placed | r06 |
+| starting utilization, `te_part` | 52% | 52.0% at the floorplan, 52.2% placed | r06 |
+| top channels | <= 12 um | 10 um | r06 |
 | static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | not built | |
 | retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | bench |
 | dropped groups at peak (bench peak) | 0 | 0 | bench |
 | W beats within a burst (bench burst) | 100% | 100% | bench |
 | cells at first synthesis | 26,000 (`te_part`), 16,000 (`te_top`) | 26,229 (16-entry return stack), 16,614 | r01 |
 
-The placed figures come from run r05 on commit dbea210, and the bench figures
-from `signoff run --only lock,design,bench` on commit 5ac4b4e. Items that fail a `signoff` check are
+The placed figures come from run r06, a clean checkout of commit 6bcd82a run
+as CI runs it, and the bench figures from the bench and mutants checks of
+that run. The mutants
+check passes for `te_part` and misses its bar at `te_top` (24 of 30 caught
+against 26); that item stands in `signoff/pending` with its survivors. Routing
+has not been reached, so no check of the full sign-off run has been judged
+yet and none of its items is listed there. Items that fail a `signoff` check are
 listed with their figures in `signoff/pending`.
 
 ## Tools
@@ -61,7 +66,7 @@ The project needs the machine's installed tools and nothing else:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks at both levels, the partition flow through global placement, the early constraint checks and the floorplan check |
+| `make ci` | the test command: the lock, design, bench and mutants checks of `signoff` at both levels, the partition flow through global placement with the flow's own checks, `signoff --early` at both levels, and the floorplan check with its bad case |
 | `make` | synthesizes and places both levels |
 | `make bench` | the testbench through `signoff` at both levels |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
