@@ -278,6 +278,7 @@ package te_check;
     int            total_groups;
     int            total_dropped;
     int            slack;
+    longint        reset_end;
 
     function new(te_record record, int hart);
       this.record = record;
@@ -301,6 +302,7 @@ package te_check;
       total_groups = 0;
       total_dropped = 0;
       slack = 0;
+      reset_end = -1;
     endfunction
 
     function te_hart_check clone();
@@ -314,6 +316,7 @@ package te_check;
       c.encoded = encoded;
       c.used = used;
       c.ended = ended;
+      c.reset_end = reset_end;
       c.epoch_cycle = epoch_cycle;
       c.epoch_groups = epoch_groups;
       c.epoch_packets = epoch_packets;
@@ -550,6 +553,12 @@ package te_check;
                           group_text(q), dropped, first));
       end
 
+      // The reset sequence ends when the END enters the link queue, which can be well before it is stored.
+      if (!relaxed && reasons[R_HART_RESET] && reset_end >= 0 && o.cycle + 10 * MARGIN < reset_end)
+        error($sformatf("%s was taken before the hart reset sequence ended with the END stored at cycle %0d", group_text(q), reset_end));
+      if (reasons[R_HART_RESET])
+        reset_end = -1;
+
       // events this SYNC reports
       foreach (record.events[k]) begin
         event_t e = record.events[k];
@@ -780,10 +789,12 @@ package te_check;
               record.events[k].cycle < s.cycle + TOLERANCE) begin
             if (disable_cycle < 0)
               disable_cycle = record.events[k].cycle;
-            if (record.events[k].kind == EV_DISABLE)
+            if (record.events[k].kind == EV_DISABLE) begin
               used[k] = 1;
-            else
+            end else begin
               ended[k] = 1;
+              reset_end = s.cycle;
+            end
             if (record.events[k].done >= 0 && s.arrival > record.events[k].done)
               error($sformatf("%s written after STATUS.busy cleared at cycle %0d", stored_text(next_packet), record.events[k].done));
           end
@@ -883,6 +894,8 @@ package te_check;
       int k = next_group;
       int chosen = -1;
       int last = -1;
+      int furthest = 0;
+      int reached = -1;
 
       while (1) begin
         if (k > 0 && k > next_group && bound >= 0 && record.offers[hart][k - 1].cycle > bound + MARGIN)
@@ -896,9 +909,6 @@ package te_check;
           break;
         k++;
       end
-      if (verbose && !silent)
-        $display("  hart %0d places %s: bound %0d, %0d places from group %0d", hart, stored_text(next_packet), bound, fits.size(),
-                 fits.size() != 0 ? fits[0] : -1);
       if (fits.size() == 0)
         return 0;
 
@@ -917,8 +927,13 @@ package te_check;
           trial.close_boundary(order[n]);
           if (!trial.failed)
             trial.run();
-          if (trial.failed)
+          if (trial.failed) begin
+            if (trial.next_packet > reached && chosen < 0) begin
+              reached = trial.next_packet;
+              furthest = n;
+            end
             continue;
+          end
           if (chosen < 0)
             chosen = n;
           else
@@ -929,7 +944,7 @@ package te_check;
         if (chosen >= 0 && last > chosen)
           slack += order[chosen] > order[last] ? order[chosen] - order[last] : order[last] - order[chosen];
       end
-      close_boundary(order[chosen < 0 ? 0 : chosen]);
+      close_boundary(order[chosen < 0 ? furthest : chosen]);
       return 1;
     endfunction
 

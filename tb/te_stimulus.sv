@@ -945,6 +945,24 @@ package te_stimulus;
       end
     endfunction
 
+    // a second branch after a target that carries into the row bits, in the same row as the first
+    function void row_carries(ref group_t out [$], input int lowest, int highest);
+      for (int k = lowest; k <= highest; k++) begin
+        for (int step = 0; step < 4; step++) begin
+          haddr_t branch = (k == 47 ? '0 : (47'd1 << k)) + haddr_t'(rng.below(16));
+          haddr_t target = branch - haddr_t'(step) - 1;
+          repeat (3) begin
+            b.start(branch ^ 47'd1);
+            b.add(K_BRANCH, 0, 0);
+            b.add(K_JUMP, 1, 1, target);
+            b.add(K_OTHER, 2'(step), 0);
+            b.add(K_BRANCH, 1, 0);
+            out.push_back(b.finish());
+          end
+        end
+      end
+    endfunction
+
     // one packet every so many groups, for bp_enable low
     function void spaced_events(ref group_t out [$], input haddr_t base, int groups, int every, int long_permille);
       haddr_t pc = base;

@@ -872,6 +872,8 @@ module te_tb;
         foreach (record.events[k])
           $display("  event %0d: kind %0d hart %0d cycle %0d released %0d done %0d", k, record.events[k].kind, record.events[k].hart,
                    record.events[k].cycle, record.events[k].released, record.events[k].done);
+        foreach (record.offers[h][k])
+          $display("  offer %0d: %s", k, check[h].group_text(k));
       end
       check[h].check_all();
       check[h].finish(final_disable, no_loss);
@@ -1058,6 +1060,24 @@ module te_tb;
         stall_pct[h] = 10;
       end
     wait_ns(1000);
+
+    // a hart reset while the sink holds the trace back, so that the END waits in the partition
+    stop_harts();
+    enable_all(3'b011);
+    for (int h = 0; h < 4; h++)
+      scripts.event_mix(source[h].scripted, 47'h0000_0700_0000 + haddr_t'(h) * 47'h0010_0000, 1800, 333, 1000);
+    axi_hold = 1;
+    fork
+      run_scripts(4'b1111, 0);
+      begin
+        wait_ns(1300);
+        hart_reset(2, 8);
+        wait_ns(60);
+        hart_reset(1, 8);
+        wait_ns(500);
+        axi_hold = 0;
+      end
+    join
     finish_run();
   endtask
 
@@ -1525,6 +1545,11 @@ module te_tb;
         end
       join
     end
+
+    // rows of branches that follow a target
+    for (int h = 0; h < 4; h++)
+      scripts.row_carries(source[h].scripted, 7, 47);
+    run_scripts(4'b1111, 60);
 
     // a SYNC before every group
     reg_write(REG_SYNC_INTERVAL, 1);
