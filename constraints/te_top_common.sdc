@@ -1,17 +1,22 @@
 # ports
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-# on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
+# The abstract views are written without port drivers and derates, which the
+# cluster applies once more around the block.
+if {![info exists ::env(TE_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-# The staging banks have a typical view only, so their own arcs take 10%.
-set staging_banks [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay $staging_banks
-set_timing_derate -late 1.10 -cell_delay $staging_banks
+  # on-chip variation
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+
+  # The staging banks have a typical view only, so their own arcs take 10%.
+  set staging_banks [get_lib_cells */fakeram_256x128]
+  set_timing_derate -early 0.90 -cell_delay $staging_banks
+  set_timing_derate -late 1.10 -cell_delay $staging_banks
+}
 
 # header fields
 set header_pins {}

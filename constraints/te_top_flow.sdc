@@ -8,3 +8,7 @@ unset_case_analysis [get_ports test_mode]
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay -max 445 {*}$enc_side $test_controls
 set_input_delay -min 0 {*}$enc_side $test_controls
+# The test controls change only in test, where every clock is scan_clk at
+# 10 ns and the tester keeps 3 ns, so their setup is bounded by the other
+# 7 ns. The shift mode of sign-off times the same paths against scan_clk.
+set_max_delay 7000 -from $test_controls

@@ -1,0 +1,26 @@
+include $(PROJECT)/flow/te_top/config.mk
+
+# clock tree
+# The partitions' clock pins and the staging banks' are taken off before the
+# tree is built. The banks join the register tree, and the partitions get a
+# trunk of their own, delayed by the latency of the partition's tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT)/flow/scripts/clock_pre.tcl
+export POST_CTS_TCL = $(PROJECT)/flow/scripts/clock_post.tcl
+export TRUNK_TCL = $(PROJECT)/flow/te_top/trunk.tcl
+export PART_LATENCY_FILE = $(PART_VIEWS)/te_part_latency.txt
+export TREE_SDC = $(PROJECT)/constraints/te_top_flow.sdc
+export SKEW_SCHEDULE = $(PROJECT)/constraints/te_top_skew.csv
+# Most registers sit behind clock gates, each with a subtree of its own.
+# Level balancing keeps those subtrees within about 40 ps of the free
+# registers, and SLVT buffers keep the latency near 300 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
+
+# views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/te_part_typical.lib

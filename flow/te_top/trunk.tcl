@@ -1,0 +1,107 @@
+source $::env(PROJECT)/flow/scripts/clock_util.tcl
+source $::env(PROJECT)/flow/scripts/trace.tcl
+
+# The partitions' registers sit behind their own tree, whose latency the
+# partition's views report. Each partition's enc_clk pin is fed by a buffer of
+# its own from the root, and delayed until the partition's registers line up
+# with the top's. Where the partition is the later one, the top's tree is
+# delayed at its root instead.
+set block [ord::get_db_block]
+set latency {}
+set channel [open $::env(PART_LATENCY_FILE)]
+foreach line [split [read $channel] "\n"] {
+  if {[llength $line] == 2} {
+    dict set latency {*}$line
+  }
+}
+close $channel
+foreach clock {enc_clk hart_clk} {
+  if {![dict exists $latency $clock]} {
+    error "$::env(PART_LATENCY_FILE) gives no latency for $clock"
+  }
+}
+
+set partition_pins {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  if {$pin_name ni {enc_clk hart_clk}} {
+    continue
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  $iterm connect [$block findNet $net_name]
+  dict set partition_pins $inst_name $pin_name $iterm
+  if {$pin_name eq "enc_clk"} {
+    set root_name $net_name
+  }
+}
+
+set top_registers {}
+foreach inst [$block getInsts] {
+  if {[trace::is_register $inst]} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] ne "NULL" && [trace::clock_port $iterm] eq "enc_clk"} {
+      lappend top_registers $iterm
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# one buffer at each partition's enc_clk pin
+set dbu [$block getDbUnitsPerMicron]
+dict for {inst_name pins} $partition_pins {
+  set iterm [dict get $pins enc_clk]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {[$box yMax] / double($dbu) + 2.0}]
+  buffer_loads BUFx12f_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [list $pin_x $pin_y]
+}
+estimate_parasitics -placement
+
+set part_latency [dict get $latency enc_clk]
+proc partition_arrivals {partition_pins part_latency} {
+  set arrivals {}
+  dict for {inst_name pins} $partition_pins {
+    dict set arrivals $inst_name [expr {[clock_arrival [list [dict get $pins enc_clk]]] + $part_latency}]
+  }
+  return $arrivals
+}
+
+# partitions later than the top: delay the top's tree at its root
+set top_arrival [clock_arrival $top_registers]
+set late [tcl::mathfunc::min {*}[dict values [partition_arrivals $partition_pins $part_latency]]]
+set root_loads {}
+foreach iterm [trace::loads [$block findNet $root_name]] {
+  if {![string match clock_delay_* [[$iterm getInst] getName]]} {
+    lappend root_loads $iterm
+  }
+}
+for {set round 0} {$round < 12 && $late - $top_arrival > 15} {incr round} {
+  set root [lindex $root_loads 0]
+  buffer_loads BUFx4_ASAP7_75t_L [[$root getNet] getName] $root_loads [pins_centre $root_loads]
+  estimate_parasitics -placement
+  set top_arrival [clock_arrival $top_registers]
+}
+
+# partitions earlier than the top: delay each at its pin
+dict for {inst_name pins} $partition_pins {
+  set iterm [dict get $pins enc_clk]
+  for {set round 0} {$round < 12} {incr round} {
+    set arrival [expr {[clock_arrival [list $iterm]] + $part_latency}]
+    if {$top_arrival - $arrival < 15} {
+      break
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {[$box yMax] / double($dbu) + 2.0}]
+    buffer_loads BUFx4_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [list $pin_x $pin_y]
+    estimate_parasitics -placement
+  }
+}
+
+puts [format "trunk: top registers at %.1f ps" $top_arrival]
+dict for {inst_name arrival} [partition_arrivals $partition_pins $part_latency] {
+  puts [format "trunk: %s registers at %.1f ps (pin %.1f ps, partition %.1f ps)" $inst_name $arrival \
+    [expr {$arrival - $part_latency}] $part_latency]
+}
