@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PROJECT := $(CURDIR)
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
-NUM_CORES := 4
+NUM_CORES := 8
 
 # DFFHQx4 has no scan twin, and the platform's own list is replaced on the
 # command line because its config.mk overwrites any design setting.
@@ -15,23 +15,32 @@ PART_WORK := $(PROJECT)/$(BUILD)/te_part
 PART_RESULTS := $(BUILD)/te_part/results/asap7/te_part/base
 PART_LOGS := $(BUILD)/te_part/logs/asap7/te_part/base
 PART_VIEWS := $(BUILD)/te_part/views
+# The top is floorplanned and placed against the placed partition's views, so
+# that it need not wait for the partition's routing. The routed partition's
+# views take over from the top's clock tree on.
+PART_PLACED_VIEWS := $(BUILD)/te_part/views_placed
 PART = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/config.mk WORK_HOME=$(PART_WORK)
+PART_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/finish.mk WORK_HOME=$(PART_WORK)
 
 TOP_WORK := $(PROJECT)/$(BUILD)/te_top
 TOP_RESULTS := $(BUILD)/te_top/results/asap7/te_top/base
 TOP_LOGS := $(BUILD)/te_top/logs/asap7/te_top/base
+TOP_VIEWS := $(BUILD)/te_top/views
 TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/config.mk WORK_HOME=$(TOP_WORK)
-TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(PART_VIEWS)
+TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(PART_PLACED_VIEWS)
+TOP_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/finish.mk WORK_HOME=$(TOP_WORK) \
+  PART_VIEWS=$(PROJECT)/$(PART_VIEWS) ADDITIONAL_GDS=$(PROJECT)/$(PART_RESULTS)/6_final.gds
 
-.PHONY: all part top part-synth part-floorplan part-gp part-place part-abstract part-report \
-  top-synth top-floorplan top-pins top-place top-report flow-check check-floorplan \
-  check-floorplan-top check-pins-top check-floorplan-bad \
-  bench early ci clean FORCE
+.PHONY: all part top part-synth part-floorplan part-gp part-place part-cts part-grt part-route \
+  part-final part-abstract part-placed-abstract part-report \
+  top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-final top-abstract top-report handoff flow-check check-floorplan \
+  check-floorplan-top check-pins-top check-floorplan-bad check-floorplan-top-bad \
+  bench early ci signoff signoff-part signoff-top clean FORCE
 
 all: part top
 
-part: part-place part-abstract
-top: top-place
+part: part-final part-abstract
+top: top-final
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
 # hash of its inputs and is rewritten only when the hash differs, so a fresh
@@ -57,13 +66,26 @@ STAMP_part-floorplan = $(PART_SDC) flow/te_part/config.mk flow/te_part/macros.tc
 STAMP_part-gp = $(PART_SDC) flow/te_part/config.mk flow/te_part/pins.tcl \
   flow/scripts/scan_stitch.tcl flow/scripts/trace.tcl
 STAMP_part-place = flow/te_part/config.mk flow/scripts/connect_supplies.tcl
-STAMP_part-abstract = $(PART_SDC) flow/scripts/abstract.tcl
+STAMP_part-cts = $(PART_SDC) flow/te_part/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
+  flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/scripts/trace.tcl flow/scripts/scan_reorder.tcl \
+  constraints/te_part_skew.csv
+STAMP_part-grt = flow/te_part/finish.mk
+STAMP_part-route = flow/te_part/finish.mk
+STAMP_part-final = flow/te_part/finish.mk
+STAMP_part-abstract = $(PART_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 STAMP_top-synth = $(RTL) flow/te_top/config.mk
 STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl \
   flow/te_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/trace.tcl
 STAMP_top-pins = $(TOP_SDC) flow/te_top/config.mk flow/te_top/pins.tcl
 STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/scripts/scan_stitch.tcl \
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
+STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
+  flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
+  $(PART_VIEWS)/te_part_latency.txt
+STAMP_top-grt = flow/te_top/finish.mk
+STAMP_top-route = flow/te_top/finish.mk
+STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl $(PART_RESULTS)/6_final.gds
+STAMP_top-abstract = $(TOP_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 
 # partition
 part-synth: $(PART_RESULTS)/1_2_yosys.v
@@ -88,14 +110,39 @@ part-place: $(PART_RESULTS)/3_place.odb
 $(PART_RESULTS)/3_place.odb: $(PART_RESULTS)/3_3_place_gp.odb $(STAMPS)/part-place.sha
 	$(PART) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+part-cts: $(PART_RESULTS)/4_cts.odb
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-cts.sha
+	$(PART_FINISH) do-4_1_cts do-4_cts
+
+part-grt: $(PART_RESULTS)/5_1_grt.odb
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb $(STAMPS)/part-grt.sha
+	$(PART_FINISH) do-5_1_grt
+
+part-route: $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(STAMPS)/part-route.sha
+	$(PART_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+part-final: $(PART_RESULTS)/6_final.gds
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb $(STAMPS)/part-final.sha
+	$(PART_FINISH) do-finish
+	$(PART_FINISH) do-gds
+
 # Each corner's view is written in a session of its own, because with both
 # corners loaded the fast view takes the slow clock-to-output delays.
 part-abstract: $(PART_VIEWS)/te_part_slow.lib
-$(PART_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-abstract.sha
+$(PART_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/6_final.gds $(STAMPS)/part-abstract.sha
 	mkdir -p $(PART_VIEWS)
 	for corner in fast typical slow; do \
-	  $(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(PART_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_VIEWS) > /dev/null || exit 1; \
+	done
+
+part-placed-abstract: $(PART_PLACED_VIEWS)/te_part_slow.lib
+$(PART_PLACED_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-abstract.sha
+	mkdir -p $(PART_PLACED_VIEWS)
+	for corner in fast typical slow; do \
+	  $(PART) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=placed_abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_PLACED_VIEWS) VIEW_STAGE=3_place > /dev/null || exit 1; \
 	done
 
 # top
@@ -104,7 +151,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha
 	$(TOP) do-yosys-canonicalize do-yosys
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-floorplan.sha
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(PART_PLACED_VIEWS)/te_part_slow.lib $(STAMPS)/top-floorplan.sha
 	cp constraints/te_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_PLACE) do-1_synth
 	$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
@@ -117,6 +164,48 @@ $(TOP_RESULTS)/3_2_place_iop.odb: $(TOP_RESULTS)/2_floorplan.odb $(STAMPS)/top-p
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(STAMPS)/top-place.sha
 	$(TOP_PLACE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
+	$(TOP_FINISH) do-4_1_cts do-4_cts
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
+	$(TOP_FINISH) do-5_1_grt
+
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
+	$(TOP_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-final.sha
+	$(TOP_FINISH) do-finish
+	$(TOP_FINISH) do-gds
+
+top-abstract: $(TOP_VIEWS)/te_top_slow.lib
+$(TOP_VIEWS)/te_top_slow.lib: $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-abstract.sha
+	mkdir -p $(TOP_VIEWS)
+	for corner in fast typical slow; do \
+	  $(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(TOP_VIEWS) > /dev/null || exit 1; \
+	done
+
+# hand-off views of both levels: layout, abstract, timing views by corner,
+# netlist, parasitics, constraints by mode and the skew schedule
+HANDOFF := build/handoff
+handoff: $(PART_VIEWS)/te_part_slow.lib $(TOP_VIEWS)/te_top_slow.lib
+	rm -rf $(HANDOFF)
+	for level in te_part te_top; do \
+	  results=$(BUILD)/$$level/results/asap7/$$level/base; views=$(BUILD)/$$level/views; \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$views/$$level.lef $$views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_common.sdc \
+	    constraints/$${level}_skew.csv $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
 
 # placed timing of each mode at both corners, with the committed constraints
 part-report: $(PART_RESULTS)/3_place.odb
@@ -163,29 +252,58 @@ check-floorplan-bad: $(PART_RESULTS)/3_place.odb
 	@grep -q "^[1-9][0-9]* failed$$" $(PART_LOGS)/check_floorplan_bad.log
 	@echo "the check refused the bad floorplan"
 
+check-floorplan-top-bad: $(TOP_RESULTS)/3_place.odb
+	-$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_DB=$(PROJECT)/$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(TOP_RESULTS)/2_floorplan.odb \
+	  CHECK_DAMAGE=$(PROJECT)/tests/cases/floorplan_top_bad.tcl > /dev/null
+	@grep "^FAIL" $(TOP_LOGS)/check_floorplan_bad.log
+	@grep -q "^FAIL  channels of" $(TOP_LOGS)/check_floorplan_bad.log
+	@echo "the check refused the bad top floorplan"
+
 SIGNOFF := signoff
+
+include mk/scan.mk
+include mk/checks.mk
 
 bench:
 	$(SIGNOFF) run signoff/te_part.toml -j 8 --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/te_top.toml -j 8 --only lock,design,bench,mutants
 
-early: $(PART_RESULTS)/3_place.odb $(PART_VIEWS)/te_part_slow.lib $(TOP_RESULTS)/1_2_yosys.v
+early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEWS)/te_part_slow.lib $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/te_part.toml --early $(PART_RESULTS)/3_place.odb
-	$(SIGNOFF) run signoff/te_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	$(SIGNOFF) run signoff/te_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D views=$(PART_PLACED_VIEWS)
 
 # Every step runs even when an earlier one fails, and the count closes the log.
-CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top
-
-ci:
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  echo "$@: $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Sign-off rebuilds both levels to GDS and their views, runs the command at
+# each level and then the project's own checks.
+SIGNOFF_STEPS := signoff-part signoff-top scan-sim-part scan-sim-top reset-sim shift-exceptions \
+  flat-timing check-clock check-cells-part check-cells-top check-floorplan check-floorplan-top
+
+signoff-part: $(PART_RESULTS)/6_final.gds
+	$(SIGNOFF) run signoff/te_part.toml -j 8
+
+signoff-top: $(TOP_RESULTS)/6_final.gds $(PART_VIEWS)/te_part_slow.lib
+	$(SIGNOFF) run signoff/te_top.toml -j 8
+
+signoff: handoff
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 clean:
 	rm -rf $(BUILD)

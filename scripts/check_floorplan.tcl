@@ -15,15 +15,7 @@ if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
 }
 
-set failures 0
-proc verdict {ok message} {
-  if {$ok} {
-    puts "pass  $message"
-  } else {
-    puts "FAIL  $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc microns {value} {
   return [expr {double($value) / $::dbu}]

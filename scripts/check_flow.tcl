@@ -5,15 +5,7 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set failures 0
-proc verdict {ok message} {
-  if {$ok} {
-    puts "pass  $message"
-  } else {
-    puts "FAIL  $message"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # constraints that match nothing
 utl::teeStringBegin

@@ -23,9 +23,11 @@ if {$stage eq "6_final"} {
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
 # The tree's latency to the registers of each clock, which the top's trunk
-# makes up for, is written beside the slow view.
+# makes up for, is written beside the slow view once the tree is routed.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
+}
+if {$corner eq "slow" && $stage eq "6_final"} {
   source $::env(PROJECT)/flow/scripts/clock_util.tcl
   source $::env(PROJECT)/flow/scripts/trace.tcl
   set registers {}

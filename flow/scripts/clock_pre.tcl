@@ -24,3 +24,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock_pre: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+# Each test clock mux stands at its functional clock port, on SLVT cells, so
+# that the port sees one gate and the root of the tree starts at the edge.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *clock_mux* [$inst getName]] || ![regexp {^(INV|AO22)\w+_ASAP7_75t_R$} $master]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster [regsub {_R$} $master _SL]]
+  set mux [$block findInst [regsub {u_select$} [$inst getName] u_mux]]
+  set port_net [[$mux findITerm A1] getNet]
+  set bterms [$port_net getBTerms]
+  if {![llength $bterms]} {
+    continue
+  }
+  set box [[lindex $bterms 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$inst getMaster] getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$box yMin]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "clock_pre: [$inst getName] at [format {%.1f %.1f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]"
+}

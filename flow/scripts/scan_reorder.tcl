@@ -41,11 +41,15 @@ proc drop_unloaded {net} {
   }
 }
 
+# The chains stitched at this level start at their input buffers. At the
+# top, the partitions' chains pass through and are not touched.
+set reordered 0
 set index 0
-while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
   set buffer [$block findInst scan_in_buffer_$index]
   if {$buffer eq "NULL"} {
-    error "scan_reorder: chain $index has no input buffer"
+    incr index
+    continue
   }
   set head [[$buffer findITerm Y] getNet]
 
@@ -100,5 +104,9 @@ while {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
   $a connect $previous
   drop_unloaded $old
   puts "scan_reorder: chain $index, [llength $flops] flops on [dict size $leaves] leaf nets"
+  incr reordered
   incr index
+}
+if {!$reordered} {
+  error "scan_reorder: no chain stitched at this level"
 }

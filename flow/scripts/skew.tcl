@@ -85,7 +85,7 @@ proc measured_offset {pins base} {
 foreach entry $offsets {
   lassign $entry registers offset pins
   set measured [measured_offset $pins $base]
-  for {set stage 0} {$stage < 4 && abs($offset - $measured) >= 5} {incr stage} {
+  for {set stage 0} {$stage < 4 && abs($offset - $measured) >= 10} {incr stage} {
     set nets {}
     foreach iterm $pins {
       dict lappend nets [[$iterm getNet] getName] $iterm

@@ -1,6 +1,7 @@
-# Three faults, each against one floorplan target: a retire pin on the north
-# edge, bank 2 turned so that its pins face the east edge, and signal routing
-# allowed up to M7.
+# Four faults, each against one floorplan target: a retire pin on the north
+# edge, bank 2 turned so that its pins face the east edge, signal routing
+# allowed up to M7, and a fifth counter bank in the starting floorplan, which
+# lifts its utilization to about 55%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -19,3 +20,11 @@ foreach inst [$block getInsts] {
 }
 
 set ::env(MAX_ROUTING_LAYER) M7
+
+set bank [lindex [$starting getInsts] 0]
+foreach inst [$starting getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set bank $inst
+  }
+}
+odb::dbInst_create $starting [$bank getMaster] extra_bank

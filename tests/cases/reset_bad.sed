@@ -1,0 +1,3 @@
+/^module te_link_queue/,/^endmodule/{
+/^      valid <= '0;$/d
+}
