@@ -48,14 +48,56 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# one buffer at each partition's enc_clk pin
-set dbu [$block getDbUnitsPerMicron]
-dict for {inst_name pins} $partition_pins {
-  set iterm [dict get $pins enc_clk]
+# The trunk: a driver at the root, one buffer for each pair of partitions
+# between their pins, and one at each partition's enc_clk pin.
+proc pin_location {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set pin_y [expr {[$box yMax] / double($dbu) + 2.0}]
-  buffer_loads BUFx12f_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [list $pin_x $pin_y]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+}
+
+proc inst_centre {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A trunk segment longer than 70 um gets a repeater halfway, and each half
+# is split again.
+proc split_segment {load} {
+  lassign [inst_centre [[[$load getNet] getFirstOutput] getInst]] x0 y0
+  lassign [inst_centre [$load getInst]] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= 70.0} {
+    return
+  }
+  set repeater [buffer_loads BUFx12f_ASAP7_75t_SL [[$load getNet] getName] [list $load] \
+    [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
+  split_segment $load
+  split_segment [$repeater findITerm A]
+}
+
+set enc_pins {}
+dict for {inst_name pins} $partition_pins {
+  lappend enc_pins [dict get $pins enc_clk]
+}
+set root_driver [[[$block findNet $root_name] getFirstOutput] getInst]
+set box [$root_driver getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set root_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+buffer_loads BUFx12f_ASAP7_75t_SL $root_name $enc_pins $root_location
+foreach pair [list [lrange [lsort -dictionary [dict keys $partition_pins]] 0 1] \
+                   [lrange [lsort -dictionary [dict keys $partition_pins]] 2 3]] {
+  set pair_pins {}
+  foreach inst_name $pair {
+    lappend pair_pins [dict get $partition_pins $inst_name enc_clk]
+  }
+  set pair_buffer [buffer_loads BUFx12f_ASAP7_75t_SL [[[lindex $pair_pins 0] getNet] getName] $pair_pins \
+    [pins_centre $pair_pins]]
+  foreach iterm $pair_pins {
+    set pin_buffer [buffer_loads BUFx12f_ASAP7_75t_SL [[$iterm getNet] getName] [list $iterm] [pin_location $iterm]]
+    split_segment [$pin_buffer findITerm A]
+  }
+  split_segment [$pair_buffer findITerm A]
 }
 estimate_parasitics -placement
 
@@ -92,10 +134,7 @@ dict for {inst_name pins} $partition_pins {
     if {$top_arrival - $arrival < 15} {
       break
     }
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set pin_y [expr {[$box yMax] / double($dbu) + 2.0}]
-    buffer_loads BUFx4_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [list $pin_x $pin_y]
+    buffer_loads BUFx4_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [pin_location $iterm]
     estimate_parasitics -placement
   }
 }
