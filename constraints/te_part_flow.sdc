@@ -28,3 +28,10 @@ set_false_path -from [get_clocks hart_clk] -through [get_ports enc_rst_n] -to [g
 set_false_path -from [get_clocks enc_clk] -through [get_ports enc_rst_n] -to [get_clocks hart_clk]
 set_false_path -from [get_clocks hart_clk] -through [get_ports hart_rst_n] -to [get_clocks enc_clk]
 set_false_path -from [get_clocks enc_clk] -through [get_ports hart_rst_n] -to [get_clocks hart_clk]
+
+# In shift mode every register is on scan_clk, whose mean arrival lies below
+# enc_clk's by the share of the faster hart tree, so the inputs from the top
+# are repaired for hold against a launch 40 ps earlier than in function.
+set_input_delay -min -40 {*}$enc_side $top_inputs
+set_input_delay -min -40 {*}$enc_side $enc_chain_inputs
+set_input_delay -min -40 {*}$hart_side [get_ports {scan_in[0]}]

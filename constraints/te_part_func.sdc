@@ -25,7 +25,11 @@ set enc_side [at_mean_arrival enc_clk]
 # route to the south edge.
 set retire [get_ports {retire_valid retire_data[*]}]
 set_input_delay -max 640 {*}$hart_side $retire
-set_input_delay -min 0 {*}$hart_side $retire
+# The top can time this port only against the partition's hart_clk pin,
+# which its registers follow by the partition's own tree (about 135 ps at
+# SS). The partition therefore keeps hold for a launch up to 150 ps ahead of
+# its registers' mean arrival, so that the top needs no hold buffers here.
+set_input_delay -min -150 {*}$hart_side $retire
 
 # link, configuration and status
 # The partition's registers and the top's are balanced within the 40 ps

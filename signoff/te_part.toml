@@ -88,6 +88,18 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_pointer", "u_fifo.write_pointer", "u_intake.enc_ready"]
+reason = "Gray-coded FIFO pointers and the encoder's ready flag, each through a two-stage te_sync into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].stored"]
+to = ["u_intake.item"]
+reason = "FIFO words, read on enc_clk only after the write pointer that covers them has passed its synchronizer"
+
 [[allow]]
 what = "constant_output"
 names = ["link_data[50]", "link_data[51]", "link_data[52]", "link_data[53]", "link_data[54]", "link_data[55]", "link_data[56]"]
