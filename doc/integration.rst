@@ -29,17 +29,24 @@ Hand-off views
      - yes
      - yes
    * - SPEF
-     - per corner
-     - per corner
+     - one (the kit has one set of extraction rules)
+     - one
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
    * - skew schedule
-     - each offset with its register, path and reason
-     - the same
+     - ``te_top_skew.csv``: each offset with its registers, path and reason
+     - ``te_part_skew.csv``, the same
 
-All views are built by the project's Makefile from a clean checkout. The
-sign-off status of the views is given in the README.
+All views are built by the project's Makefile from a clean checkout, and
+``make handoff`` collects them under ``build/handoff``, a folder per level.
+The sign-off status of the views is given in the README.
+
+The constraints count port budgets from the mean clock arrival at the
+registers. They source ``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival``
+procedure, which the cluster's own timing flow must provide or replace by
+the measured latency. The Liberty views were written without port drivers
+and derates, which the cluster applies once around the block.
 
 The Liberty model of ``te_top`` is a timing model of the whole block. For a
 flat run, read the netlists of both levels and annotate each partition

@@ -398,6 +398,66 @@ Insertion through both levels, skew, and the routed tree against the schedule
 are measured by the project's scripts, because ``signoff`` counts only the
 registers of one level.
 
+Clock trees as built
+~~~~~~~~~~~~~~~~~~~~
+
+Most registers sit behind clock gates: each pipeline stage, each FIFO, queue
+and stack entry, and the counter valid bits. The tree builder gives every
+gate a subtree of its own, so the trees are built with level balancing and
+SLVT buffers, which keeps the gated subtrees within about 40 ps of the free
+registers. The macros' clock pins are taken off before the tree is built and
+joined to the nearest leaf of the register tree afterwards, because the
+builder would otherwise give them a tree of their own, well ahead of the
+registers.
+
+After the tree, and before timing repair, the flow applies the skew
+schedule and restitches each scan chain one leaf net at a time, so that a
+chain steps between leaves only about 150 times instead of at most flops.
+The schedule is kept in ``constraints/te_part_skew.csv`` and
+``constraints/te_top_skew.csv``, which are also hand-off views. Each late
+offset is placed by measuring buffer sizes in front of the named pins, each
+early one by moving the pins up the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - offset (ps)
+     - path and reason
+   * - ``te_part``
+     - ``rclk`` of the four counter banks
+     - +40
+     - E0 group register to the banks' read enable and address (34.8 ps of
+       slack after placement); the read data have 222 ps into the counter
+       loop and the read pins 72 ps of hold at FF
+   * - ``te_part``
+     - ``rclk`` of the jump target cache
+     - +20
+     - E0 group register to the cache's read address (5.5 ps); its read
+       data have 268 ps and ``ren_in`` only 27 ps of hold, so the clock moves
+       less
+   * - ``te_top``
+     - none
+     -
+     - after placement the top's worst path had 88 ps of slack and the AXI
+       and debug outputs more than 280 ps, so no register qualifies
+
+At the top, the test clock muxes stand at their clock ports on SLVT cells.
+The partitions' ``enc_clk`` pins are taken off the tree and fed by a trunk
+of their own: a driver at the root, one buffer for each pair of partitions
+and one at each pin, with a repeater every 70 um. The trunk then delays
+either each partition pin or the root of the top's own tree until the
+partitions' registers, which follow their pin by the routed partition's
+latency (written with its views), line up with the top's registers. The
+hart clocks reach their partition straight from the mux.
+
+A partition's retire port is timed at the top against the partition's
+``hart_clk`` pin, which its registers follow by the partition's tree. The
+partition therefore keeps hold on that port for a launch up to 150 ps ahead
+of its registers' mean arrival, and the hold buffers stand inside the
+partition next to the FIFO.
+
 Crossings
 ~~~~~~~~~
 

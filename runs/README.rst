@@ -106,8 +106,41 @@ the last column.
      - placement
      - 124.6
      - 0
-     - 13.1 / 0WNS
+     - 13.1
      - not run
      - not run
      - 2,507
      - r06_clean_checkout.rst
+   * - r07
+     - 318ef86
+     - ``te_part``
+     - clock tree
+     - 2.5
+     - 0
+     - 10.0
+     - not run
+     - not run
+     -
+     - r07_partition_clock_tree.rst
+   * - r08
+     - 318ef86
+     - ``te_part``
+     - GDS, sign-off timing
+     - 15.1
+     - 0
+     - -12.7 (shift, FF)
+     - 0
+     - 0 (router)
+     - 4,407
+     - r08_partition_routed_top_tree.rst
+   * - r08
+     - da2e970
+     - ``te_top``
+     - clock tree, stopped in hold repair
+     - not reached
+     - not reached
+     - -104.9 before repair
+     - not run
+     - not run
+     -
+     - r08_partition_routed_top_tree.rst

@@ -1,8 +1,9 @@
 r08: partition routed to GDS, first top clock tree
 ==================================================
 
-Commits da2e970 and its trunk fix, working build folder, eight threads. The
-partition went from the r07 tree through global routing, detailed routing,
+The partition at commit 318ef86 and the top's tree at the trunk commit that
+follows da2e970, in the working build folder, eight threads. The partition
+went from the r07 tree through global routing, detailed routing,
 fill and the GDS merge; its views were written from the routed database
 and the top was placed against the placed partition's views.
 
@@ -17,7 +18,8 @@ extracted database at SS, is 218.0 ps on ``enc_clk`` and 134.6 ps on
 ``hart_clk``, inside the 280 ps of the plan; placement parasitics had
 estimated about 300 ps.
 
-``signoff run signoff/te_part.toml`` was stopped after its timing checks,
+``signoff run signoff/te_part.toml`` was stopped after its timing checks
+(setup at SS in func +15.1 ps, hold at FF in func +2.1 ps),
 once the top showed that the partition had to be rebuilt (below). What it
 had judged:
 
