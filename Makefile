@@ -19,6 +19,11 @@ PART_VIEWS := $(BUILD)/te_part/views
 # that it need not wait for the partition's routing. The routed partition's
 # views take over from the top's clock tree on.
 PART_PLACED_VIEWS := $(BUILD)/te_part/views_placed
+# The top's clock tree and routing take the views of the globally routed
+# partition, whose tree latency is within a few ps of the routed one, so
+# that the top need not wait for the partition's detailed routing. Sign-off
+# and the hand-off take the routed partition's views.
+PART_ROUTING_VIEWS := $(BUILD)/te_part/views_routing
 PART = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/config.mk WORK_HOME=$(PART_WORK)
 PART_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/finish.mk WORK_HOME=$(PART_WORK)
 
@@ -29,10 +34,10 @@ TOP_VIEWS := $(BUILD)/te_top/views
 TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(PART_PLACED_VIEWS)
 TOP_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/finish.mk WORK_HOME=$(TOP_WORK) \
-  PART_VIEWS=$(PROJECT)/$(PART_VIEWS) ADDITIONAL_GDS=$(PROJECT)/$(PART_RESULTS)/6_final.gds
+  PART_VIEWS=$(PROJECT)/$(PART_ROUTING_VIEWS) ADDITIONAL_GDS=$(PROJECT)/$(PART_RESULTS)/6_final.gds
 
 .PHONY: all part top part-synth part-floorplan part-gp part-place part-cts part-grt part-route \
-  part-final part-abstract part-placed-abstract part-report \
+  part-final part-abstract part-routing-abstract part-placed-abstract part-report \
   top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-final top-abstract top-report handoff flow-check check-floorplan \
   check-floorplan-top check-pins-top check-floorplan-bad check-floorplan-top-bad \
   bench early ci signoff signoff-part signoff-top clean FORCE
@@ -81,7 +86,7 @@ STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/scripts/scan_stitch.tcl 
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
-  $(PART_VIEWS)/te_part_latency.txt
+  $(PART_ROUTING_VIEWS)/te_part_latency.txt
 STAMP_top-grt = flow/te_top/finish.mk
 STAMP_top-route = flow/te_top/finish.mk
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl $(PART_RESULTS)/6_final.gds
@@ -137,6 +142,14 @@ $(PART_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/6_final.gds $(STAMPS)/part-abstr
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_VIEWS) > /dev/null || exit 1; \
 	done
 
+part-routing-abstract: $(PART_ROUTING_VIEWS)/te_part_slow.lib
+$(PART_ROUTING_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/5_1_grt.odb $(STAMPS)/part-abstract.sha
+	mkdir -p $(PART_ROUTING_VIEWS)
+	for corner in fast typical slow; do \
+	  $(PART_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=routing_abstract_$$corner \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_ROUTING_VIEWS) VIEW_STAGE=5_1_grt > /dev/null || exit 1; \
+	done
+
 part-placed-abstract: $(PART_PLACED_VIEWS)/te_part_slow.lib
 $(PART_PLACED_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-abstract.sha
 	mkdir -p $(PART_PLACED_VIEWS)
@@ -166,7 +179,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(STAMPS)/top-place
 	$(TOP_PLACE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PART_ROUTING_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
 	$(TOP_FINISH) do-4_1_cts do-4_cts
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
@@ -178,15 +191,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
 	$(TOP_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(STAMPS)/top-final.sha
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds $(STAMPS)/top-final.sha
 	$(TOP_FINISH) do-finish
 	$(TOP_FINISH) do-gds
 
 top-abstract: $(TOP_VIEWS)/te_top_slow.lib
-$(TOP_VIEWS)/te_top_slow.lib: $(TOP_RESULTS)/6_final.gds $(STAMPS)/top-abstract.sha
+$(TOP_VIEWS)/te_top_slow.lib: $(TOP_RESULTS)/6_final.gds $(PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-abstract.sha
 	mkdir -p $(TOP_VIEWS)
 	for corner in fast typical slow; do \
-	  $(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	  $(TOP_FINISH) PART_VIEWS=$(PROJECT)/$(PART_VIEWS) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(TOP_VIEWS) > /dev/null || exit 1; \
 	done
 
@@ -266,8 +279,8 @@ include mk/scan.mk
 include mk/checks.mk
 
 bench:
-	$(SIGNOFF) run signoff/te_part.toml -j 8 --only lock,design,bench,mutants
-	$(SIGNOFF) run signoff/te_top.toml -j 8 --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/te_part.toml -j 8 --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/te_top.toml -j 8 --only lock,design,bench,mutants,coverage
 
 early: $(PART_RESULTS)/3_place.odb $(PART_PLACED_VIEWS)/te_part_slow.lib $(TOP_RESULTS)/1_2_yosys.v
 	$(SIGNOFF) run signoff/te_part.toml --early $(PART_RESULTS)/3_place.odb

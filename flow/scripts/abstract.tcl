@@ -11,13 +11,23 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # or derates, which the level above applies itself. With a driver, every arc
 # would carry the driver's delay a second time.
 set ::env(TE_ABSTRACT) 1
-if {$stage eq "6_final"} {
-  set ::clock_tree_built 1
-  read_sdc $::env(PROJECT)/constraints/${design}_func.sdc
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
-  read_sdc $::env(PROJECT)/constraints/${design}_func.sdc
-  estimate_parasitics -placement
+switch $stage {
+  6_final {
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT)/constraints/${design}_func.sdc
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  }
+  5_1_grt {
+    set ::clock_tree_built 1
+    read_sdc $::env(PROJECT)/constraints/${design}_func.sdc
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    global_route
+    estimate_parasitics -global_routing
+  }
+  default {
+    read_sdc $::env(PROJECT)/constraints/${design}_func.sdc
+    estimate_parasitics -placement
+  }
 }
 
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
@@ -27,7 +37,7 @@ write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$c
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
-if {$corner eq "slow" && $stage eq "6_final"} {
+if {$corner eq "slow" && $stage ne "3_place"} {
   source $::env(PROJECT)/flow/scripts/clock_util.tcl
   source $::env(PROJECT)/flow/scripts/trace.tcl
   set registers {}
