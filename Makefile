@@ -76,7 +76,7 @@ STAMP_part-cts = $(PART_SDC) flow/te_part/finish.mk flow/scripts/clock_pre.tcl f
   constraints/te_part_skew.csv
 STAMP_part-grt = flow/te_part/finish.mk
 STAMP_part-route = flow/te_part/finish.mk
-STAMP_part-final = flow/te_part/finish.mk
+STAMP_part-final = flow/te_part/finish.mk flow/scripts/final.tcl
 STAMP_part-abstract = $(PART_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 STAMP_top-synth = $(RTL) flow/te_top/config.mk
 STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl \
@@ -89,7 +89,7 @@ STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow
   $(PART_ROUTING_VIEWS)/te_part_latency.txt
 STAMP_top-grt = flow/te_top/finish.mk
 STAMP_top-route = flow/te_top/finish.mk
-STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl $(PART_RESULTS)/6_final.gds
+STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
 STAMP_top-abstract = $(TOP_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 
 # partition
@@ -129,7 +129,8 @@ $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb $(STAMPS)/part-route.sh
 
 part-final: $(PART_RESULTS)/6_final.gds
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/5_route.odb $(STAMPS)/part-final.sha
-	$(PART_FINISH) do-finish
+	$(PART_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(PART_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_report
 	$(PART_FINISH) do-gds
 
 # Each corner's view is written in a session of its own, because with both
@@ -192,7 +193,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
 
 top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds $(STAMPS)/top-final.sha
-	$(TOP_FINISH) do-finish
+	$(TOP_FINISH) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/final.tcl RUN_LOG_NAME_STEM=6_report
 	$(TOP_FINISH) do-gds
 
 top-abstract: $(TOP_VIEWS)/te_top_slow.lib

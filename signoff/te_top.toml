@@ -160,3 +160,16 @@ sources.VSS = [
   ["M9", 463.58, 169.00], ["M9", 463.58, 175.00], ["M9", 463.58, 181.00],
   ["M9", 513.58, 169.00], ["M9", 513.58, 175.00], ["M9", 513.58, 181.00],
 ]
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every burst starts on a 16-byte beat boundary, so the four low address bits are zero"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["enc_rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func"]
+reason = "the encoder reset asserts asynchronously and is released through the two-stage te_reset_sync"
