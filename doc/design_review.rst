@@ -105,8 +105,9 @@ runs by what they measure.
      - No default ``wclk`` offset. The insertion limit is split as 280 ps at
        the top, 280 ps in the partition and 40 ps of margin, and offsets are
        chosen from placed timing, each with its path and reason.
-     - run: clock tree at both levels, insertion and skew measured through
-       the hierarchy
+     - run r10 (``make check-clock``): insertion 543.8 ps through both
+       levels; the partition's share (about 300 ps) and the skew (179.6 ps,
+       the register files' ``wclk``) are open
    * - 9
      - In shift mode all clocks are ``scan_clk``, so FIFO storage to E0 and
        the Gray pointer synchronizers become same-clock paths between the
@@ -115,7 +116,9 @@ runs by what they measure.
      - medium
      - In shift mode these crossings keep their functional bound, set by pin
        and with a reason, and no chain crosses a tree.
-     - run: flat timing in shift mode at FF
+     - run r10 (``make flat-timing``, shift at FF): the crossings hold their
+       bound; ``make shift-exceptions`` proves that each hold exception ends
+       on a scan flop enabled from ``scan_en``
    * - 10
      - With 96 mW of macro power on 0.074 mm2, a top fed at one point per
        bump drops about 2.2%, over its 2% share, while the partition, whose

@@ -144,3 +144,25 @@ the last column.
      - not run
      -
      - r08_partition_routed_top_tree.rst
+   * - r09
+     - 67e5c09
+     - ``te_part``
+     - GDS, full sign-off
+     - -4.0
+     - -16.5
+     - +3.5
+     - 0
+     - 0 (router), drc pass
+     - 4,592
+     - r09_partition_signoff.rst
+   * - r10
+     - 01d53aa
+     - ``te_top``
+     - GDS, full sign-off
+     - +96.5
+     - 0
+     - -200.8 (shift, SS)
+     - 0
+     - 0 (router), drc pass
+     - 2,754
+     - r10_top_signoff.rst

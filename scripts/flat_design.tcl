@@ -183,11 +183,35 @@ if {!$draft} {
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "unreadable annotation report: $annotation"
   }
+  # A driver whose output has no load, such as a clock tree's dummy load
+  # cell, carries no parasitics and times nothing, so it is counted apart.
+  set unloaded 0
   if {$unannotated || $partial} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
-    puts [join [lrange [split [sta::redirect_string_end] \n] 0 20] \n]
+    set listing [split [sta::redirect_string_end] \n]
+    set section ""
+    set shown 0
+    foreach line $listing {
+      if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+        continue
+      }
+      set name [string trim $line]
+      if {$name eq "" || $section ne "unannotated"} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+      set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : ""}]
+      if {[llength $pin] && ![llength $loads]} {
+        incr unloaded
+        incr unannotated -1
+      } elseif {$shown < 20} {
+        puts "unannotated driver $name"
+        incr shown
+      }
+    }
   }
   verdict [expr {!$unannotated && !$partial}] \
-    "parasitics: $unannotated drivers unannotated, $partial partially annotated"
+    "parasitics: $unannotated drivers unannotated, $partial partially annotated ($unloaded drivers without a load left out)"
 }

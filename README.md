@@ -10,46 +10,59 @@ trace sink over a 128-bit AXI4 master. Configuration arrives in-band on a
 32-bit debug link. The block is built in the ASAP7 kit at 900 MHz as four
 identical hardened partitions (`te_part`) and a top (`te_top`).
 
-![te_top placed](runs/images/te_top_placed.png)
+![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the placed top (run r06): the four partitions along the south
-edge, the staging banks in the central block, the register strip along the
-north edge and the keep-out at the north-east corner.
+The picture is the routed top (run r10): the four partitions along the south
+edge, the staging banks in the central block, the AXI and debug registers
+along the north edge and the keep-out at the north-east corner. The routed
+partition is in [runs/images/te_part_routed.png](runs/images/te_part_routed.png).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed; the
-clock trees, routing, GDS and the full sign-off run are not built yet. The
-table gives each target of the specification against what has been measured,
-with the run that measured it (runs are listed in [runs/README.rst](runs/README.rst)).
+The design is **not signed off**. Both levels are routed to GDS and have been
+through the whole of `signoff` and the project's own checks once (runs r09
+and r10); every miss stands in [signoff/pending](signoff/pending) with its
+figure. The RTL is frozen at commit 5ac4b4e: it has not changed since, and a
+later RTL change needs a reason from a report, a review or a failing test.
+The outline (520 x 208 um) is frozen with it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, `te_part`, func, SS, placed | WNS >= -56 ps (5% of the period) at placement | +5.5 ps, TNS 0 | r06 |
-| setup, `te_top`, func, SS, placed | met | +124.6 ps, TNS 0 | r06 |
-| setup and hold, both modes, both levels, routed | met | not built | |
-| hold, FF, placed (before hold repair) | met after clock tree | -5.1 ps (`te_part`), +13.1 ps (`te_top`) | r06 |
-| `enc_clk` insertion | <= 600 ps | not built | |
-| skew apart from the schedule | <= 100 ps | not built | |
-| scheduled offsets | <= 150 ps, written with path and reason | not built | |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | not built | |
-| SLVT share | <= 32% of cells | 9.8% (`te_part`), 5.9% (`te_top`), placed | r06 |
-| starting utilization, `te_part` | 52% | 52.0% at the floorplan, 52.2% placed | r06 |
-| top channels | <= 12 um | 10 um | r06 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | not built | |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | bench |
-| dropped groups at peak (bench peak) | 0 | 0 | bench |
-| W beats within a burst (bench burst) | 100% | 100% | bench |
-| cells at first synthesis | 26,000 (`te_part`), 16,000 (`te_top`) | 26,229 (16-entry return stack), 16,614 | r01 |
+| setup, func, SS, `te_part` | met | -4.0 ps on 6 retire paths (miss) | r09 |
+| setup, func, SS, `te_top` | met | +96.5 ps | r10 |
+| hold, both modes, FF, `te_part` | met | +3.5 ps (func), +6.3 ps (shift) | r09 |
+| hold, both modes, `te_top` | met | +9.0 ps (func, FF); -200.8 ps at SS on two hart chains' `scan_out` and -6.3 ps at FF on inputs, in shift (misses) | r10 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func: setup +3.6 ps (SS), hold +6.3 ps (FF); shift: hold -170.0 ps (SS) at the hart chains' `scan_out` (miss) | r10 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 543.8 ps (top share 227 to 243 ps; partition share 301 to 304 ps against the plan's 280, a miss) | r10 |
+| skew apart from the schedule | <= 100 ps | 179.6 ps on `enc_clk` (miss: the register files' `wclk` arrive early), 19.4 ps on each hart clock | r10 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), none at the top | r07 |
+| routed tree against the schedule | within 25 ps | +45.7 and +20.1 ps against +40 and +20 ps | r10 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 5.73%, 5.22% | r09, r10 |
+| SLVT share | <= 32% of cells | 10.58% (`te_part`), 7.93% (`te_top`) | r09, r10 |
+| starting utilization, `te_part` | 52% | 52.0% | r09 |
+| top channels | <= 12 um | 10.0 to 10.2 um | r10 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.89% VDD, 0.82% VSS in the partition (miss); 1.23% at the top | r09, r10 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r09, r10 |
+| no control output unknown after reset | none | none at either level | r10 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r09 |
+| dropped groups at peak (bench peak) | 0 | 0 | r09 |
+| W beats within a burst (bench burst) | 100% | 100% | r09 |
 
-The placed figures come from run r06, a clean checkout of commit 6bcd82a run
-as CI runs it, and the bench figures from the bench and mutants checks of
-that run. The mutants
-check passes at both levels (at `te_top` 26 of 30 caught, the bar, and 20 of
-20 in control logic, with the bench of the commit after r06). Routing
-has not been reached, so no check of the full sign-off run has been judged
-yet and none of its items is listed there. Items that fail a `signoff` check are
-listed with their figures in `signoff/pending`.
+Run r09 is the partition at commit 67e5c09 and r10 the top at commit
+01d53aa with the routed partition. Both were built in one build folder,
+stage by stage, and the records say which stages were reused. `make
+signoff` has not yet been run from a clean checkout; CI was run from one
+(`make ci`, 7 passed in 24 minutes, commit d8d6d0a). The measured figures
+of each level's `signoff` run are kept in `runs/signoff.csv`.
+
+The misses have known causes, given in `signoff/pending` and the run
+records: the retire hold padding costs 4 ps of setup in the partition, the
+partition's grid drops 0.9% at the jump target cache, the register files'
+write clocks hang on the clock-gate tree and arrive early, the hart chains'
+scan outputs miss hold in shift mode at the top, 39 pins at the top miss
+the slew limit after extraction, and the top was placed against the placed
+partition's abstract, whose implant obstructions differ by 11 nm from the
+routed one's.
 
 ## Tools
 
@@ -60,16 +73,30 @@ The project needs the machine's installed tools and nothing else:
 * OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), and the ASAP7
   kit and platform it ships;
 * Verilator and Icarus Verilog;
-* KLayout, for the GDS once the flow reaches it.
+* KLayout, for the GDS;
+* Python 3 and OpenSTA (`sta`), for the project's own checks.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench and mutants checks of `signoff` at both levels, the partition flow through global placement with the flow's own checks, `signoff --early` at both levels, and the floorplan check with its bad case |
-| `make` | synthesizes and places both levels |
+| `make ci` | the test command: the lock, design, bench, mutants and coverage checks of `signoff` at both levels, the partition flow through global placement with the flow's own checks, `signoff --early` at both levels, the floorplan check with its bad case and the top's pin check |
+| `make` | builds both levels to GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, constraints, skew schedule) |
+| `make signoff` | rebuilds both levels, runs `signoff` at each and then the project's own checks |
 | `make bench` | the testbench through `signoff` at both levels |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+The project's own checks, each with a bad case (`make NAME-bad`) that it is
+seen to fail: `scan-sim-part` and `scan-sim-top` (scan shift through every
+chain), `reset-sim` (four-state reset simulation in Icarus),
+`shift-exceptions` (the shift-mode hold exceptions end on scan flops
+enabled from `scan_en`), `flat-timing` (both netlists and their parasitics,
+both modes, SS and FF), `check-clock` (insertion through both levels, skew
+apart from the schedule, the tree against the schedule), `check-cells-part`
+and `check-cells-top` (hold-buffer area and SLVT share), and
+`check-floorplan` and `check-floorplan-top` (utilization, channels, pins,
+macros, keep-out, chains).
 
 Build output goes to `build/`, which is never committed.
 
