@@ -405,14 +405,18 @@ Most registers sit behind clock gates: each pipeline stage, each FIFO, queue
 and stack entry, and the counter valid bits. The tree builder gives every
 gate a subtree of its own, so the trees are built with level balancing and
 SLVT buffers, which keeps the gated subtrees within about 40 ps of the free
-registers. The macros' clock pins are taken off before the tree is built and
-joined to the nearest leaf of the register tree afterwards, because the
-builder would otherwise give them a tree of their own, well ahead of the
-registers.
+registers. The macros' clock pins are taken off before the tree is built,
+because the builder would otherwise give them a tree of their own, well
+ahead of the registers, and are joined afterwards to the nearest leaf net
+that carries the root's name. As built, those leaves belong to the tree
+that feeds the clock gates, so the register files' ``wclk`` arrive about
+150 ps ahead of the registers (run r10). This stands open: the macros must
+join leaves of the register tree, which carry the name of its own root.
 
 After the tree, and before timing repair, the flow applies the skew
 schedule and restitches each scan chain one leaf net at a time, so that a
-chain steps between leaves only about 150 times instead of at most flops.
+chain steps between leaves about 150 times rather than at most of its
+flops.
 The schedule is kept in ``constraints/te_part_skew.csv`` and
 ``constraints/te_top_skew.csv``, which are also hand-off views. Each late
 offset is placed by measuring buffer sizes in front of the named pins, each
