@@ -52,10 +52,28 @@ Sign-off
 
 The four zero address bits and the reset crossing were then listed in the
 configuration, and ``signoff run ... --only structure,crossings`` passed
-both. The levels check failed because the partition's database was touched
-after its run began; the partition's run was repeated, and the top's run
-was repeated with ``--record`` (below). The other misses stand in
-``signoff/pending``.
+both. The levels check found no partition run on this GDS, because the
+partition's database had been touched after its run began. The partition's
+run was repeated (``SIGNOFF OPEN te_part``: 26 passed, open ir and slack,
+and the record within 2%), and the top's run was repeated with
+``--record``:
+
+::
+
+    SIGNOFF FAIL te_top (not signed off): 24 passed; failed: levels;
+      open: macros, slack, clocks, electrical; not applicable: ..., record
+
+Its levels check ran while the partition's repeated run was rewriting its
+report, and again found none. Run alone afterwards (``--only levels``), it
+found the partition's run:
+
+::
+
+    OPEN  levels       0 of 1 items passed, 4 s
+            fail te_part: build/signoff/te_part/report.json says OPEN
+            [open: listed at the block's level]
+
+The other misses stand in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

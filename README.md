@@ -20,9 +20,11 @@ partition is in [runs/images/te_part_routed.png](runs/images/te_part_routed.png)
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS and have been
-through the whole of `signoff` and the project's own checks once (runs r09
-and r10); every miss stands in [signoff/pending](signoff/pending) with its
-figure. The RTL is frozen at commit 5ac4b4e: it has not changed since, and a
+through the whole of `signoff` and the project's own checks (runs r09 and
+r10): `te_part` is `SIGNOFF OPEN` (26 checks passed, setup and static drop
+open), and `te_top` passed 24 checks with macros, slack, clocks and
+electrical open and its levels check open on the partition. Every miss
+stands in [signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 5ac4b4e: it has not changed since, and a
 later RTL change needs a reason from a report, a review or a failing test.
 The outline (520 x 208 um) is frozen with it.
 
