@@ -89,8 +89,10 @@ The project needs the machine's installed tools and nothing else:
 | `make bench` | the testbench through `signoff` at both levels |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
-The project's own checks, each with a bad case (`make NAME-bad`) that it is
-seen to fail: `scan-sim-part` and `scan-sim-top` (scan shift through every
+The project's own checks, each with a bad case that it is seen to fail
+(`scan-sim-bad`, `reset-sim-bad`, `shift-exceptions-bad`, `flat-timing-bad`,
+`check-clock-bad`, `check-cells-bad`, `check-floorplan-bad` and
+`check-floorplan-top-bad`): `scan-sim-part` and `scan-sim-top` (scan shift through every
 chain), `reset-sim` (four-state reset simulation in Icarus),
 `shift-exceptions` (the shift-mode hold exceptions end on scan flops
 enabled from `scan_en`), `flat-timing` (both netlists and their parasitics,
