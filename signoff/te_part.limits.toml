@@ -36,3 +36,7 @@ corner = "SS"
 [power.macro_mw]
 fakeregfile_128x64 = 4.0
 fakeregfile_64x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 11100

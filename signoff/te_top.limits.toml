@@ -95,3 +95,11 @@ max = 0
 [[goal]]
 figure = "bench_axi_beat_pct"
 min = 100
+
+[[goal]]
+figure = "bench_sustained_beat_pct"
+min = 95
+
+[[goal]]
+figure = "die_area_um2"
+max = 87000
