@@ -73,6 +73,7 @@
    "+test=workload",
    "+test=peak",
    "+test=burst",
+   "+test=sustained",
    "+test=enc_reset",
    "+test=hart_reset",
    "+test=overflow",

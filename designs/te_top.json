@@ -61,7 +61,7 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -107,6 +107,7 @@
    "+test=workload",
    "+test=peak",
    "+test=burst",
+   "+test=sustained",
    "+test=enc_reset",
    "+test=hart_reset",
    "+test=overflow",

@@ -537,30 +537,108 @@ difference (or, for a SYNC, the halfword address of the group's first slot).
    * - 6
      - ``request``
 
-A PAD flit is all zeros and is skipped by a decoder. The funnel writes it
-after a packet to fill the last beat of a flush.
+A PAD flit is all zeros and is skipped by a decoder. It is only ever found
+in lane 1 of a beat, where the funnel writes it after the last packet before a
+flush point or an idle write when that packet ends in lane 0.
 
 Funnel and time
 ---------------
 
 The top keeps a 64-bit timestamp, the count of ``enc_clk`` cycles since
 ``enc_rst_n`` was released. The funnel takes whole packets from the four
-partitions in round-robin order, at most two flits per cycle, and stores them
-in that order. Packets of one hart stay in order; the order between harts is
-the grant order and is otherwise free. In each header it writes the hart
-number and ``delta``, the cycles since the previous stored packet. A TIME
-packet (two flits, the timestamp in flit 1) is stored in place of a packet
-whose delta would exceed 511, and before every SYNC; the delta of the next
-packet counts from the TIME packet's timestamp.
+partitions and stores them one after another as a stream of flits that fills
+the staging buffer in whole beats, with no gap other than a PAD flit at a mark
+(below). Packets of one hart stay in order, and the order between harts is the
+grant order. A packet may start in lane 1 of one beat and end in lane 0 of the
+next.
+
+A hart's packet is eligible once its last flit has arrived, unless the hart
+is held during a flush. In each cycle the funnel grants up to two packets in
+round-robin order: the first eligible hart at or after the pointer, and the
+next eligible hart after that one. The pointer then moves to the hart after
+the last one granted, or, after a TIME packet, to the hart of the packet that
+the TIME packet precedes. A second packet is granted only when the first packet
+has one flit and no flit is carried from the previous cycle. The flits of the
+granted packets follow the carried flit, the first two of them form the beat
+written in that cycle, and a third is carried to the next cycle. A lone flit
+is carried without writing a beat.
+
+.. list-table:: Funnel cycle
+   :header-rows: 1
+
+   * - carried flit
+     - packets granted
+     - beat written (lane 0, lane 1)
+     - flit carried
+   * - none
+     - one of two flits
+     - its flits 0 and 1
+     - none
+   * - none
+     - one of one flit, then one of one flit
+     - the two packets
+     - none
+   * - none
+     - one of one flit, then one of two flits
+     - the first packet, flit 0 of the second
+     - flit 1 of the second
+   * - none
+     - one of one flit, no second eligible
+     - none
+     - the packet
+   * - ``c``
+     - one of one flit
+     - ``c``, the packet
+     - none
+   * - ``c``
+     - one of two flits
+     - ``c``, flit 0 of the packet
+     - flit 1 of the packet
+   * - ``c``
+     - none, at a mark
+     - ``c``, PAD
+     - none
+
+A TIME packet counts as a granted packet of two flits in this table. A mark is
+the flush point or an idle write (see the AXI4 write master). In its cycle
+nothing is granted, and a carried flit is completed with a PAD flit.
+
+In each header the funnel writes the hart number and ``delta``, the cycles
+since the previous stored packet, so a second packet of a cycle has a delta of
+0. A TIME packet (two flits, the timestamp in flit 1, with the hart field of
+the packet it precedes) is granted in place of a first packet whose delta
+would exceed 511, and in place of a SYNC in either place of a cycle unless
+that SYNC follows its own TIME packet. The packet that it replaces stays in
+its partition and is the next packet granted, so no packet of another hart
+is stored between a TIME packet and the packet that it precedes. The delta of
+that packet counts from the TIME packet's timestamp. If the staging buffer
+holds the funnel for more than 511 cycles after a TIME packet, the delta rule
+applies again and a second TIME packet of the same hart is stored before the
+packet, so a decoder can meet two TIME packets in a row. A TIME packet's own
+delta field is 0, because its flit 1 carries the absolute time.
+
+With the staging buffer and the sink keeping up, the funnel writes a beat in
+every cycle in which it has a carried flit and an eligible packet, or two
+eligible packets, or one eligible packet of two flits. Partitions that
+together offer more than two flits per cycle therefore keep it at one beat
+per cycle.
 
 Staging buffer
 --------------
 
 The staging buffer holds 1,024 beats of 128 bits in four single-port banks,
-beat ``n`` in bank ``n mod 4``. Flit ``k`` of the stored stream is lane
-``k mod 2`` of beat ``k / 2``; lane 0 is ``axi_wdata[63:0]``. Burst reads have
-priority over funnel writes on a bank. Writes wait in a 4-beat write buffer,
-and the funnel stops taking packets while the buffer is full.
+beat ``n`` in bank ``n mod 4``. Flit ``k`` of the stored stream, PAD flits
+included, is lane ``k mod 2`` of beat ``k / 2``; lane 0 is
+``axi_wdata[63:0]``. Burst reads have priority over funnel writes on a bank.
+
+Beats from the funnel wait in a 4-beat write buffer and reach the banks in
+stream order. In each cycle the oldest waiting beat is written unless a burst
+read uses its bank, and the beat after it is written in the same cycle when it
+is waiting too and its bank is not read either. A beat held back by a read is
+therefore made up in the next cycle in which the read leaves both banks free.
+With one beat arriving per cycle, the buffer holds at most two beats after
+bank conflicts, so conflicts never stop the funnel. The funnel stops granting
+while the buffer is full.
 
 AXI4 write master
 -----------------
@@ -607,7 +685,10 @@ region; the next burst then starts at the boundary, or at the base after the
 end. ``STATUS.wrapped`` is set when the master first returns to the base. An
 AW is issued only when all beats of its burst are staged, W beats follow in
 AW order, and while ``axi_wready`` is high a burst's beats are sent on
-consecutive cycles. Up to four bursts may await their responses.
+consecutive cycles. Up to four bursts may await their responses. At most one
+AW is raised in five cycles, so W carries one beat per cycle with bursts of
+six beats or more. Five-beat bursts fill 256 of every 260 cycles, because a
+4 KB page ends with a burst of one beat.
 
 A flush (``COMMAND.flush``, or clearing ``TRACE_CTRL.enable``) runs in
 this order. Every partition gets ``cfg_flush`` in the same cycle. The top
@@ -626,8 +707,10 @@ half-filled last beat is completed with a PAD flit first.
 A response other than OKAY stops tracing: ``STATUS.error`` is set with the
 response and its ID, ``TRACE_CTRL.enable`` is cleared, bursts already issued
 are completed, staged data is discarded and packets that arrive afterwards
-are discarded until tracing is enabled again. Enabling starts every open
-hart with a SYNC whose reasons include ``enable``.
+are discarded until tracing is enabled again. A packet whose first beat was
+already issued ends the written stream cut short, and a decoder drops it.
+Enabling starts every open hart with a SYNC whose reasons include
+``enable``.
 
 Debug link and registers
 ------------------------
@@ -807,9 +890,14 @@ Requests that meet on one resource
      - The second is unpredicted and touches no cache entry.
    * - Two partitions with a packet in the same cycle
      - The funnel grants in round-robin order, starting after the hart
-       granted last; the order between harts is the grant order.
+       granted last, up to two packets in one cycle (see Funnel and time).
+       The order between harts is the grant order.
+   * - A SYNC granted as the second packet of a cycle
+     - Its TIME packet takes its place, and the SYNC is the next packet
+       granted.
    * - A burst read and a funnel write on one staging bank
-     - The read goes first; the write waits in the write buffer.
+     - The read goes first; the write waits in the write buffer and goes out
+       with the next beat in a cycle in which neither bank is read.
    * - ``SINK_BASE`` or ``SINK_SIZE`` written while tracing or while data is
        staged
      - Refused (status 3), no change.

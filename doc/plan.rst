@@ -49,10 +49,12 @@ The partition ``te_part`` is hardened once and placed four times by the top
      - 4 ``fakeram_256x128``
 
 The whole block is 4 x 26,000 + 16,000 = 120,000 placed instances and
-4 x 5 + 4 = 24 macros. The return stack depth ``RAS_DEPTH`` in ``te_pkg``
-moves the size most. It was planned at 32 and may be set from 16 to 48. It
-is a package constant, set once after the first synthesis to bring
-``te_part`` nearest to 26,000 cells. The first synthesis gave 28,666 cells at
+4 x 5 + 4 = 24 macros. The design is sized against these estimates of 26,000
+and 16,000 cells. The cell count limits are twice the estimates, a ceiling
+set so on purpose, because synthesis settings alone move the count by half.
+The return stack depth ``RAS_DEPTH`` in ``te_pkg`` moves the size most. It
+was planned at 32 and may be set from 16 to 48. It is a package constant, set
+once after the first synthesis to bring ``te_part`` nearest to 26,000 cells. The first synthesis gave 28,666 cells at
 32 entries and 26,229 at 16 (run r01), so it is 16.
 
 Clocks and modes
@@ -205,13 +207,33 @@ Top
 Funnel
 ~~~~~~
 
-The funnel takes whole packets from the four links in round-robin order, up
-to two flits per cycle. It writes the source hart and the time delta into each
-header from a 64-bit timestamp counter on ``enc_clk``. A TIME packet is stored
-in place of a packet whose delta would exceed 511 cycles, and before every
-SYNC, so that absolute time can be recovered from any SYNC in a wrapped sink.
-Packets from one hart stay in order, and the order between harts is the grant
-order.
+The funnel takes whole packets from the four links in round-robin order and
+hands the staging buffer one full beat per cycle. Each link ends in a 4-flit
+buffer (``te_link_buffer``) that shows its oldest complete packet, both flits
+of it, to the grant logic. The funnel writes the source hart and the time
+delta into each header from a 64-bit timestamp counter on ``enc_clk``. A TIME
+packet is stored in place of a packet whose delta would exceed 511 cycles, and
+before every SYNC, so that absolute time can be recovered from any SYNC in a
+wrapped sink. Packets from one hart stay in order, and the order between harts
+is the grant order.
+
+A beat holds two flits, and a cycle offers a carried flit and up to two
+packets of one or two flits each. The grant therefore takes a second packet
+only when the first has one flit and no flit is carried, and the flit that
+does not fit in the beat waits in a 64-bit carry register for lane 0 of the
+next beat. Every cycle with two flits to hand writes a beat, so the funnel
+runs at one beat per cycle while the carried flit and the complete packets
+waiting in the link buffers add up to two flits or more. A SYNC that would be
+the second packet is replaced by its TIME packet, and the pointer is locked on
+its hart so that the SYNC is granted first in the next cycle. A mark (flush
+point or idle write) completes a carried flit with a PAD flit.
+
+The grant decision, the header stamping and the lane multiplexers take one
+cycle from the link buffers' registers to the funnel's output and carry
+registers. The first and second picks are each one and-or level per pointer
+position, the packet data is an and-or over the four heads, and the lanes add
+three 2:1 levels (TIME or granted packet, first or second packet, carried or
+new flit). The output register feeds the write buffer directly.
 
 Staging buffer
 ~~~~~~~~~~~~~~
@@ -220,19 +242,36 @@ The staging buffer is a circular buffer of 1,024 beats of 128 bits (16 KB)
 over four single-port banks (``te_stage_ram``) of 256 beats. Beat *n* is in
 bank *n* mod 4, so a burst read and a funnel write on consecutive beats fall
 in different banks most of the time. Where they meet on one bank the read
-goes first, the write waits in a 4-beat write buffer, and the funnel is held
-while that buffer is full.
+goes first and the write waits in a 4-beat write buffer. The funnel delivers
+whole beats, so the buffer needs no packing of its own.
+
+Beat *n* waits in slot *n* mod 4 of the write buffer, so each bank takes its
+write data from its own slot without a multiplexer. In each cycle the oldest
+waiting beat is written when its bank is not read, and the next beat goes with
+it when it is waiting and its bank is not read either. The second write is
+needed because a single write port per cycle can never drain the beat that a
+read held back while the funnel delivers a beat every cycle. The buffer would
+then stay one beat fuller after every conflict, and the funnel would lose a
+cycle whenever it filled. The master reads one beat per cycle within a burst,
+so after a conflict the read runs one bank ahead of the oldest waiting beat
+and blocks only the second write. The next cycle without a read writes both
+beats, and only such a cycle can bring the read back onto the bank of the
+oldest beat. The buffer therefore holds at most two beats after conflicts,
+and conflicts never hold the funnel.
 
 AXI4 write master
 ~~~~~~~~~~~~~~~~~
 
 The master issues an AW only when the whole burst is staged. A burst is 16
-beats after reset (``AXI_CTRL``) and does not cross a 4 KB boundary. A pair of
-read-ahead registers covers the one-cycle read latency of the banks, so that W
-carries one beat per cycle while ``axi_wready`` is high. Up to four bursts may
-await their responses. A partial burst is written on a flush, or after
-``IDLE_TIMEOUT`` cycles with no new packet. An error response stops tracing
-and is reported in ``STATUS``.
+beats after reset (``AXI_CTRL``) and does not cross a 4 KB boundary. Each new
+burst address refills a four-stage pipeline of length, cut and address
+registers, so AWs are at least five cycles apart. Bursts of six beats or
+more keep W busy. A 4 KB page takes 51 bursts of five beats and one of one
+beat, so five-beat bursts fill 256 of every 260 cycles (98.5%). A pair of read-ahead registers covers the one-cycle read
+latency of the banks, so that W carries one beat per cycle while
+``axi_wready`` is high. Up to four bursts may await their responses. A
+partial burst is written on a flush, or after ``IDLE_TIMEOUT`` cycles with no
+new packet. An error response stops tracing and is reported in ``STATUS``.
 
 Debug decoder
 ~~~~~~~~~~~~~
@@ -407,11 +446,17 @@ gate a subtree of its own, so the trees are built with level balancing and
 SLVT buffers, which keeps the gated subtrees within about 40 ps of the free
 registers. The macros' clock pins are taken off before the tree is built,
 because the builder would otherwise give them a tree of their own, well
-ahead of the registers, and are joined afterwards to the nearest leaf net
-that carries the root's name. As built, those leaves belong to the tree
-that feeds the clock gates, so the register files' ``wclk`` arrive about
-150 ps ahead of the registers (run r10). This stands open: the macros must
-join leaves of the register tree, which carry the name of its own root.
+ahead of the registers. Afterwards each macro joins the nearest leaf of the
+register tree, which is found by what the leaves drive: a leaf is a net that
+the root reaches through buffers alone and that clocks flip-flops. The
+builder names the clock-gate tree's leaves after the root as well, and a
+register file on one of those was clocked about 150 ps ahead of the
+registers (run r10). Each macro takes a buffer of its own at its clock pins,
+because a leaf that also carried two register files and the wire to them
+read 147 ps of slew at its own registers. A register that the builder hangs
+on a leaf more than 80 um away gets a buffer halfway along the wire, which
+mends the 100.6 ps of clock slew that two of the top's north strip port
+registers read (run r10).
 
 After the tree, and before timing repair, the flow applies the skew
 schedule and restitches each scan chain one leaf net at a time, so that a
@@ -442,10 +487,13 @@ early one by moving the pins up the tree.
        data have 268 ps and ``ren_in`` only 27 ps of hold, so the clock moves
        less
    * - ``te_top``
-     - none
-     -
-     - after placement the top's worst path had 88 ps of slack and the AXI
-       and debug outputs more than 280 ps, so no register qualifies
+     - ``clk`` of the four staging banks
+     - -80
+     - write buffer slots straight to the banks' write data, with no logic
+       between; the banks need 50 ps of hold at every corner, and on the
+       register tree the write data missed it by 85 ps at FF after the tree
+       (run r12), while the write data have most of the period for setup
+       and the read data gain time into the read-ahead registers
 
 At the top, the test clock muxes stand at their clock ports on SLVT cells.
 The partitions' ``enc_clk`` pins are taken off the tree and fed by a trunk
@@ -457,10 +505,12 @@ latency (written with its views), line up with the top's registers. The
 hart clocks reach their partition straight from the mux.
 
 A partition's retire port is timed at the top against the partition's
-``hart_clk`` pin, which its registers follow by the partition's tree. The
-partition therefore keeps hold on that port for a launch up to 150 ps ahead
-of its registers' mean arrival, and the hold buffers stand inside the
-partition next to the FIFO.
+``hart_clk`` pin, which its registers follow by the partition's tree, 87 ps
+at FF on the routed partition (run r09). The partition therefore keeps hold
+on that port for a launch up to 110 ps ahead of its registers' mean arrival,
+the tree plus 23 ps for the top's trunk and the spread of the tree, and the
+hold buffers stand inside the partition next to the FIFO. The 150 ps held
+before cost 4 ps of setup at SS on six retire paths (run r09).
 
 Crossings
 ~~~~~~~~~
@@ -581,23 +631,54 @@ The top routes to M7 and runs its supply grid to M9.
 As built
 ~~~~~~~~
 
-The sizes above are the plan's, from the estimate of 26,000 cells. The
-partition's first complete synthesis was larger, so its core came out 93.5 um
-wide, and the top's outline was fixed from that synthesis at 2.5 x 208 = 520
-by 208 um (0.108 mm2). The top's core is sized to hold four such partitions,
-four 10 um channels and a central block of 104 um. With the return stack at 16
-entries the partition is now 26,229 cells at synthesis and its core is sized
-at 52% to 77.9 x 136.1 um (die 80.1 x 138.2 um), so the central block and the
-channels at the top have spare width. The keep-out stays at the north-east
-corner of the larger die (x from 500 to 520 um, y from 188 to 208 um). The
-outline can be brought back to about 466 x 186 um before RTL freeze, when it
-becomes a limit.
+The sizes above are the plan's, from the estimate of 26,000 cells. With the
+return stack at 16 entries the partition is 26,229 cells at synthesis and its
+core is sized at 52% to 77.9 x 136.1 um, so its die is 80.08 x 138.24 um
+(11,070 um2). The top's outline is derived from that row of partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - item
+     - um
+   * - width
+     - four partitions, 4 x 80.08
+     - 320.33
+   * -
+     - four channels between neighbours, 4 x 10
+     - 40.00
+   * -
+     - central block for the two facing bank pairs
+     - 103.51
+   * -
+     - core margins, 2 x 1.08
+     - 2.16
+   * -
+     - die width
+     - 466.00
+   * - height
+     - die height, 466 / 2.5
+     - 186.40
+
+The central block holds two pairs of 2 x 16.72 um banks with a 16 um pin
+channel in each, 98.9 um in all. A 12 um channel would leave 95.5 um for the
+block, less than the pairs need, so the channels stay at 10 um. Up the die,
+the 6 um strip and the 138.24 um partitions leave 41 um above the row for the
+channel and the north strip. The die is 466 x 186.4 um (86,862 um2, within
+the limit of 87,000 um2), and the keep-out lies at x from 446 to 466 um and
+y from 166.4 to 186.4 um, clear of partition 3, which ends at y = 145.3 um.
+The top's floorplan check holds the die area, the aspect ratio, the channels,
+the pin sides and the keep-out's corner.
 
 Power grid
 ----------
 
-The partitions have standard-cell rails and supply straps on M5, across the
-core and over the macros, whose supply pins run on M4. The top has the same
+The partitions have standard-cell rails and supply straps on M5 at a 5.4 um
+pitch across the core. The register files' supply pins run on M4 across the
+macro, and the macros get M5 straps of their own at a 1.08 um pitch. At the
+core's pitch the jump target cache took one strap of each net and read 0.89%
+of static drop against the partition's 0.5% (run r09). The top has the same
 rails and M5 straps over the staging banks, and a grid on M6 to M9. Its M6
 straps join the M5 straps of each partition. The block is fed from a bump
 array on M9 at a pitch of at most 50 um, and each bump is entered in
@@ -673,7 +754,7 @@ programs, configures the block over the debug link, captures the trace in an
 AXI sink model, and compares the packets of each hart with the reference
 model. The partitions are tested where they stand, by this testbench.
 
-Three runs measure throughput.
+Four runs measure throughput.
 
 .. list-table::
    :header-rows: 1
@@ -695,15 +776,29 @@ Three runs measure throughput.
      - an event mix that keeps the funnel at two flits per cycle
      - ``axi_beat_pct``
      - 100
+   * - sustained
+     - one-flit and two-flit packets mixed, more than two flits per cycle
+       offered, sink always ready
+     - ``sustained_beat_pct``
+     - 95
 
 The workload offers 4 x 750/900 x 1/8 = 0.42 packets per ``enc_clk`` cycle,
-0.4 to 0.8 flits against the two flits that one beat carries, and its
-activity gives the power. The peak run passes only if each partition takes a
-group each cycle. The burst run keeps staging writes and burst reads at full
-rate together, and its figure is the lowest share of cycles that carry a W
-beat within one burst. The other runs drive the cases listed in *Tuxford-TE
-design review*, including each reset alone in mid-traffic and an access in
-the first cycle after each reset ends.
+0.4 to 0.8 flits against the two flits that one beat carries, and its activity
+gives the power. The peak run passes only if each partition takes a group each
+cycle. The burst run keeps staging writes and burst reads at full rate
+together, and its figure is the lowest share of cycles that carry a W beat
+within one burst. The sustained run offers about 2.5 flits per cycle in
+packets of one and two flits, and its figure is the share of the 10,000 cycles
+from the first W beat that carry a W beat. It fails when the offer is two
+flits per cycle or less. It then sets bursts of six beats, lets the staging
+buffer drain, offers the same load again and fails unless at least 99% of
+4,000 cycles carry a W beat, which bank conflicts between burst reads and
+staging writes would break. The enc_reset run also runs in test mode, with
+``test_mode`` high, ``scan_en`` low and a 10 ns clock on every clock pin, and
+compares each hart's first SYNC after the encoder reset and after the hart
+resets. The other runs drive the cases listed in *Tuxford-TE
+design review*, including each reset alone in mid-traffic and an access in the
+first cycle after each reset ends.
 
 The project's scripts cover the rest: a scan shift simulation through
 all chains, a four-state simulation in which no control output is unknown

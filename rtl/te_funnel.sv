@@ -17,11 +17,13 @@ module te_funnel
   input  logic                   idle_request,
   output logic                   idle_taken,
 
-  output logic [1:0]             out_count,
+  output logic                   out_valid,
   output logic [63:0]            out_flit0,
   output logic [63:0]            out_flit1,
   output logic                   out_mark,
   output logic                   out_flush,
+  output logic                   out_packet,
+  output logic                   carry_valid,
   output logic [63:0]            timestamp
 );
 
@@ -73,7 +75,6 @@ module te_funnel
   logic             lock_valid;
   logic [HARTS-1:0] eligible;
   logic [HARTS-1:0] time_needed;
-  logic [HARTS-1:0] pairable;
   logic [HARTS-1:0] first_select;
   logic [HARTS-1:0] second_select;
   logic [1:0]       first;
@@ -121,7 +122,6 @@ module te_funnel
   for (genvar h = 0; h < HARTS; h++) begin : g_class
     // the hart that was just sent a TIME packet needs no second one for its SYNC
     assign time_needed[h] = !discard && (gap_over || (head_sync[h] && !(lock_valid && start[h])));
-    assign pairable[h] = !head_long[h] && (discard || !head_sync[h]);
   end
 
   // grant decision
@@ -129,19 +129,29 @@ module te_funnel
   logic take;
   logic need_time;
   logic first_long;
+  logic second_long;
   logic emit_time;
   logic grant_first;
+  logic pair;
   logic grant_second;
+  logic second_time;
   logic stored;
+  logic stored_second;
 
   assign mark = (flush_ready | idle_request) & (room | discard);
   assign take = (room | discard) & !mark & (|eligible);
   assign need_time = |(first_select & time_needed);
   assign first_long = |(first_select & head_long);
+  assign second_long = |(second_select & head_long);
   assign emit_time = take & need_time;
   assign grant_first = take & !need_time;
-  assign grant_second = grant_first & !first_long & (|(second_select & pairable));
+  // a second packet, or the TIME packet of a second SYNC, fits in the beat only
+  // after a one-flit first packet with no carried flit
+  assign pair = grant_first & !first_long & !carry_valid;
+  assign grant_second = pair & (|(second_select & ~time_needed));
+  assign second_time = pair & (|(second_select & time_needed));
   assign stored = (grant_first | emit_time) & !discard;
+  assign stored_second = (grant_second | second_time) & !discard;
   assign idle_taken = mark;
   assign pop = (first_select & {HARTS{grant_first}}) | (second_select & {HARTS{grant_second}});
 
@@ -149,50 +159,90 @@ module te_funnel
   logic [63:0] first_flit0;
   logic [63:0] first_flit1;
   logic [63:0] second_flit0;
+  logic [63:0] second_flit1;
   logic [63:0] first_header;
   logic [63:0] second_header;
   logic [63:0] time_header;
-  logic [63:0] next_flit0;
-  logic [63:0] next_flit1;
-  logic [1:0]  next_count;
+  logic [63:0] second_time_header;
+  logic [63:0] trail_flit0;
+  logic [63:0] trail_flit1;
+  logic        trail_long;
+  logic [63:0] lead_flit0;
+  logic [63:0] lead_flit1;
+  logic        lead_long;
 
   always_comb begin
     first_flit0 = '0;
     first_flit1 = '0;
     second_flit0 = '0;
+    second_flit1 = '0;
     for (int h = 0; h < HARTS; h++) begin
       first_flit0 = first_flit0 | ({64{first_select[h]}} & head_flit0[h]);
       first_flit1 = first_flit1 | ({64{first_select[h]}} & head_flit1[h]);
       second_flit0 = second_flit0 | ({64{second_select[h]}} & head_flit0[h]);
+      second_flit1 = second_flit1 | ({64{second_select[h]}} & head_flit1[h]);
     end
   end
 
   assign first_header = {first_flit0[63:61], first, gap[8:0], first_flit0[49:0]};
   assign second_header = {second_flit0[63:61], second, 9'd0, second_flit0[49:0]};
   assign time_header = {PKT_TIME, first, 9'd0, 1'b1, 49'd0};
+  assign second_time_header = {PKT_TIME, second, 9'd0, 1'b1, 49'd0};
 
-  assign next_flit0 = emit_time ? time_header : first_header;
-  assign next_flit1 = emit_time ? timestamp : first_long ? first_flit1 : second_header;
+  // the packet stored first, a TIME packet or the granted one
+  assign lead_flit0 = emit_time ? time_header : first_header;
+  assign lead_flit1 = emit_time ? timestamp : first_flit1;
+  assign lead_long = emit_time | first_long;
 
+  // the packet stored second
+  assign trail_flit0 = second_time ? second_time_header : second_header;
+  assign trail_flit1 = second_time ? timestamp : second_flit1;
+  assign trail_long = second_time | second_long;
+
+  // beat packing
+  logic        beat;
+  logic [63:0] next_flit0;
+  logic [63:0] next_flit1;
+  logic        carry_load;
+  logic        carry_next;
+  logic [63:0] carry_flit;
+  logic [63:0] carry_data;
+
+  // the carried flit goes ahead of this cycle's packets, and a mark completes it with a PAD flit
   always_comb begin
-    next_count = 2'd0;
-    if (stored) begin
-      if (emit_time || first_long || grant_second) begin
-        next_count = 2'd2;
-      end else begin
-        next_count = 2'd1;
-      end
+    if (carry_valid) begin
+      beat = (stored | mark) & !discard;
+      next_flit0 = carry_flit;
+      next_flit1 = mark ? 64'd0 : lead_flit0;
+      carry_data = lead_flit1;
+      carry_load = stored & lead_long;
+      carry_next = !discard && !mark && (stored ? lead_long : 1'b1);
+    end else begin
+      beat = stored & (lead_long | stored_second);
+      next_flit0 = lead_flit0;
+      next_flit1 = lead_long ? lead_flit1 : trail_flit0;
+      carry_data = stored_second ? trail_flit1 : lead_flit0;
+      carry_load = stored & (stored_second ? trail_long : !lead_long);
+      carry_next = carry_load;
     end
   end
 
-  // output register
+  // output and carry registers
   logic flit_clk;
+  logic carry_clk;
 
   te_clock_gate u_flit_gate (
     .clk(clk),
-    .enable(stored),
+    .enable(beat),
     .test_enable(test_enable),
     .gated_clk(flit_clk)
+  );
+
+  te_clock_gate u_carry_gate (
+    .clk(clk),
+    .enable(carry_load),
+    .test_enable(test_enable),
+    .gated_clk(carry_clk)
   );
 
   always_ff @(posedge flit_clk) begin
@@ -200,15 +250,23 @@ module te_funnel
     out_flit1 <= next_flit1;
   end
 
+  always_ff @(posedge carry_clk) begin
+    carry_flit <= carry_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count <= '0;
+      out_valid <= 1'b0;
       out_mark <= 1'b0;
       out_flush <= 1'b0;
+      out_packet <= 1'b0;
+      carry_valid <= 1'b0;
     end else begin
-      out_count <= next_count;
+      out_valid <= beat;
       out_mark <= mark;
       out_flush <= mark & flush_ready;
+      out_packet <= stored;
+      carry_valid <= carry_next;
     end
   end
 
@@ -219,6 +277,9 @@ module te_funnel
       lock_valid <= 1'b0;
     end else if (emit_time) begin
       start <= first_select;
+      lock_valid <= 1'b1;
+    end else if (second_time) begin
+      start <= second_select;
       lock_valid <= 1'b1;
     end else if (grant_first) begin
       start <= grant_second ? {second_select[HARTS-2:0], second_select[HARTS-1]}

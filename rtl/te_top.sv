@@ -229,11 +229,13 @@ module te_top
   logic         discard_start;
   logic         idle_request;
   logic         idle_taken;
-  logic [1:0]   stage_count;
+  logic         stage_valid;
   logic [63:0]  stage_flit0;
   logic [63:0]  stage_flit1;
   logic         stage_mark;
   logic         stage_flush;
+  logic         stage_packet;
+  logic         stage_partial;
   logic [63:0]  timestamp;
 
   te_funnel u_funnel (
@@ -250,11 +252,13 @@ module te_top
     .flush_done(flush_done),
     .idle_request(idle_request),
     .idle_taken(idle_taken),
-    .out_count(stage_count),
+    .out_valid(stage_valid),
     .out_flit0(stage_flit0),
     .out_flit1(stage_flit1),
     .out_mark(stage_mark),
     .out_flush(stage_flush),
+    .out_packet(stage_packet),
+    .carry_valid(stage_partial),
     .timestamp(timestamp)
   );
 
@@ -274,11 +278,12 @@ module te_top
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(scan_en),
-    .in_count(stage_count),
+    .in_valid(stage_valid),
     .in_flit0(stage_flit0),
     .in_flit1(stage_flit1),
     .in_mark(stage_mark),
     .in_flush(stage_flush),
+    .in_partial(stage_partial),
     .room(room),
     .discard(discard),
     .discard_start(discard_start),
@@ -327,7 +332,7 @@ module te_top
     .written_pointer(written_pointer),
     .pending(pending),
     .staging_empty(staging_empty),
-    .new_packet(stage_count != 2'd0 && !discard),
+    .new_packet(stage_packet),
     .mark_valid(mark_valid),
     .mark_flush(mark_flush),
     .mark_target(mark_target),

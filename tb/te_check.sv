@@ -544,7 +544,7 @@ package te_check;
       if (!relaxed && reasons[R_HART_RESET] && hart_reset_event >= 0 && !enable_event && dropped < 255 && !record.events[hart_reset_event].power_up) begin
         int first = -1;
         for (int k = 0; k < record.offers[hart].size(); k++)
-          if (record.offers[hart][k].cycle > record.events[hart_reset_event].released && !record.offers[hart][k].ignored) begin
+          if (record.offers[hart][k].cycle >= record.events[hart_reset_event].released && !record.offers[hart][k].ignored) begin
             first = k;
             break;
           end

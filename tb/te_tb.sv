@@ -21,6 +21,11 @@ module te_tb;
   localparam bit [15:0] REG_TIME_LO = 16'h030;
   localparam bit [15:0] REG_TIME_HI = 16'h034;
 
+  localparam real SCAN_PERIOD_NS = 10.0;
+
+  // Inputs change this long after the clock edge, so that no build of the bench lets the design sample them early.
+  localparam real DRIVE_NS = 0.1;
+
   localparam bit [3:0] OP_WRITE = 4'd1;
   localparam bit [3:0] OP_READ = 4'd2;
   localparam int ST_DONE = 0;
@@ -49,6 +54,8 @@ module te_tb;
   // clocks, resets and ports
   logic         enc_clk = 0;
   logic         scan_clk;
+  logic         test_mode = 0;
+  bit           test_clocking = 0;
   logic         hart_clk [4] = '{0, 0, 0, 0};
   logic         enc_rst_n = 0;
   logic         hart_rst_n [4] = '{0, 0, 0, 0};
@@ -96,7 +103,7 @@ module te_tb;
     .hart3_rst_n        (hart_rst_n[3]),
     .scan_clk           (scan_clk),
     .scan_en            (1'b0),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_in            (18'b0),
     .scan_out           (scan_out),
     .hart0_retire_valid (hart_retire_valid[0]),
@@ -133,6 +140,8 @@ module te_tb;
   // bench state
   te_random   rng;
   te_random   bus_rng;
+  te_random   request_rng;
+  te_random   response_rng;
   te_random   hart_rng [4];
   te_record   record;
   te_stream   stream;
@@ -154,8 +163,20 @@ module te_tb;
     wait (clocks_on);
     forever begin
       enc_clk = 1;
+      if (test_clocking) begin
+        scan_clk = 1;
+        for (int h = 0; h < 4; h++) begin
+          hart_clk[h] = 1;
+          hart_edge_ns[h] = $realtime;
+        end
+      end
       #(high_ns(period_ns));
       enc_clk = 0;
+      if (test_clocking) begin
+        scan_clk = 0;
+        for (int h = 0; h < 4; h++)
+          hart_clk[h] = 0;
+      end
       #(period_ns - high_ns(period_ns));
     end
   end
@@ -166,6 +187,11 @@ module te_tb;
       wait (clocks_on);
       #(hart_phase_ns[h]);
       forever begin
+        // in test mode the encoder clock loop drives every clock pin
+        if (test_clocking) begin
+          wait (!test_clocking);
+          #(hart_phase_ns[h]);
+        end
         hart_clk[h] = 1;
         hart_edge_ns[h] = $realtime;
         #(high_ns(hart_period_ns[h]));
@@ -188,7 +214,7 @@ module te_tb;
 
   // ports that must be quiet in reset
   always @(posedge enc_clk) begin
-    if (reset_cycles >= 3) begin
+    if (!enc_rst_n && reset_cycles >= 3) begin
       if (dbg_req_ready)
         fail($sformatf("cycle %0d: dbg_req_ready high while enc_rst_n is low", enc_cycle));
       if (dbg_rsp_valid)
@@ -219,7 +245,7 @@ module te_tb;
         offer_t o;
         o.data = offer_data[h];
         o.cycle = enc_cycle;
-        o.ignored = !hart_rst_n[h] || since_release_hart[h] <= 2;
+        o.ignored = !hart_rst_n[h] || since_release_hart[h] <= (test_mode ? 0 : 2);
         record.offers[h].push_back(o);
         offered_groups[h]++;
       end
@@ -228,8 +254,8 @@ module te_tb;
       if (offering[h] && !(stall_pct[h] > 0 && hart_rng[h].percent(stall_pct[h])))
         offer_valid[h] = source[h].next(g);
       offer_data[h] = g;
-      hart_retire_valid[h] <= offer_valid[h];
-      hart_retire_data[h] <= offer_valid[h] ? g : {hart_rng[h].next(), hart_rng[h].next(), hart_rng[h].next()};
+      hart_retire_valid[h] <= #(DRIVE_NS) offer_valid[h];
+      hart_retire_data[h] <= #(DRIVE_NS) offer_valid[h] ? g : {hart_rng[h].next(), hart_rng[h].next(), hart_rng[h].next()};
     end
   end
 
@@ -239,6 +265,8 @@ module te_tb;
   bit [47:0] m_base;
   bit [31:0] m_size;
   bit [31:0] m_axi_ctrl;
+  bit [31:0] m_axi_ctrl_before;
+  bit        axi_ctrl_settling = 0;
   bit [31:0] m_idle;
   bit        m_error;
   bit        staging_known_empty;
@@ -257,6 +285,7 @@ module te_tb;
     m_base = 0;
     m_size = 32'h0001_0000;
     m_axi_ctrl = 32'h0000_300f;
+    axi_ctrl_settling = 0;
     m_idle = 32'h100;
     m_error = 0;
     staging_known_empty = 1;
@@ -336,9 +365,26 @@ module te_tb;
     expect_known = 1;
   endfunction
 
+  // full burst at an address, cut at the 4 KB boundary and the region end
+  function automatic longint full_burst(bit [31:0] axi_ctrl, bit [47:0] addr);
+    longint limit = 16 * longint'(axi_ctrl[7:0] + 1);
+    longint region_end = longint'(m_base) + longint'(m_size);
+    if (limit > 48'h1000 - 48'(addr[11:0]))
+      limit = 48'h1000 - 48'(addr[11:0]);
+    if (limit > region_end - longint'(addr))
+      limit = region_end - longint'(addr);
+    return limit;
+  endfunction
+
+  function automatic bit aw_matches(bit [31:0] axi_ctrl, bit [3:0] id, bit [3:0] cache, bit [2:0] prot);
+    return id == axi_ctrl[11:8] && cache == axi_ctrl[15:12] && prot == axi_ctrl[18:16];
+  endfunction
+
   function automatic void sink_aw(bit [47:0] addr, int len, bit [3:0] id, bit [3:0] cache, bit [2:0] prot);
     longint bytes = 16 * longint'(len + 1);
-    longint limit = 16 * longint'(m_axi_ctrl[7:0] + 1);
+    bit [31:0] previous = axi_ctrl_settling ? m_axi_ctrl_before : m_axi_ctrl;
+    longint limit = full_burst(m_axi_ctrl, addr);
+    longint previous_limit = full_burst(previous, addr);
     bit [47:0] region_end = m_base + 48'(m_size);
     if (trace_aw)
       $display("  AW cycle %0d addr %h len %0d id %0d", enc_cycle, addr, len, id);
@@ -346,17 +392,13 @@ module te_tb;
       fail($sformatf("cycle %0d: AWADDR %h is not 16-byte aligned", enc_cycle, addr));
     if (expect_known && addr != expect_addr)
       fail($sformatf("cycle %0d: burst at %h, expected %h", enc_cycle, addr, expect_addr));
-    if (bytes > limit)
+    if (len > int'(m_axi_ctrl[7:0]) && len > int'(previous[7:0]))
       fail($sformatf("cycle %0d: burst of %0d beats at %h, AXI_CTRL allows %0d", enc_cycle, len + 1, addr, m_axi_ctrl[7:0] + 1));
-    if (limit > 48'h1000 - 48'(addr[11:0]))
-      limit = 48'h1000 - 48'(addr[11:0]);
-    if (limit > longint'(region_end) - longint'(addr))
-      limit = longint'(region_end) - longint'(addr);
     if ({1'b0, addr[11:0]} + 13'(bytes) > 13'h1000)
       fail($sformatf("cycle %0d: burst of %0d beats at %h crosses a 4 KB boundary", enc_cycle, len + 1, addr));
     if (addr < m_base || longint'(addr) + bytes > longint'(region_end))
       fail($sformatf("cycle %0d: burst of %0d beats at %h leaves the sink region %h + %h", enc_cycle, len + 1, addr, m_base, m_size));
-    if (id != m_axi_ctrl[11:8] || cache != m_axi_ctrl[15:12] || prot != m_axi_ctrl[18:16])
+    if (!aw_matches(m_axi_ctrl, id, cache, prot) && !aw_matches(previous, id, cache, prot))
       fail($sformatf("cycle %0d: AWID %h AWCACHE %h AWPROT %h do not match AXI_CTRL %h", enc_cycle, id, cache, prot, m_axi_ctrl));
     outstanding++;
     if (outstanding > 4)
@@ -368,7 +410,7 @@ module te_tb;
     end
     aw_addr_q.push_back(addr);
     aw_len_q.push_back(len);
-    aw_partial_q.push_back(bytes < limit && !flush_pending);
+    aw_partial_q.push_back(bytes < limit && bytes < previous_limit && !flush_pending);
     aw_cycle_q.push_back(enc_cycle);
     aw_id_q.push_back(id);
     aw_number_q.push_back(bursts_accepted);
@@ -424,11 +466,11 @@ module te_tb;
   always @(posedge enc_clk) begin
     if (!enc_rst_n) begin
       sink_clear();
-      axi_awready <= 0;
-      axi_wready <= 0;
-      axi_bvalid <= 0;
-      axi_bid <= 0;
-      axi_bresp <= 0;
+      axi_awready <= #(DRIVE_NS) 0;
+      axi_wready <= #(DRIVE_NS) 0;
+      axi_bvalid <= #(DRIVE_NS) 0;
+      axi_bid <= #(DRIVE_NS) 0;
+      axi_bresp <= #(DRIVE_NS) 0;
     end else begin
       // handshake rules
       if (prev_awvalid && !prev_awready && (!axi_awvalid || prev_aw != {axi_awaddr, axi_awlen, axi_awid, axi_awcache, axi_awprot}))
@@ -466,14 +508,14 @@ module te_tb;
         outstanding--;
       end
       if (b_id_q.size() != 0 && b_time_q[0] <= enc_cycle) begin
-        axi_bvalid <= 1;
-        axi_bid <= b_id_q[0];
-        axi_bresp <= b_resp_q[0];
+        axi_bvalid <= #(DRIVE_NS) 1;
+        axi_bid <= #(DRIVE_NS) b_id_q[0];
+        axi_bresp <= #(DRIVE_NS) b_resp_q[0];
       end else begin
-        axi_bvalid <= 0;
+        axi_bvalid <= #(DRIVE_NS) 0;
       end
-      axi_awready <= !axi_hold && (aw_ready_pct >= 100 || bus_rng.percent(aw_ready_pct));
-      axi_wready <= !axi_hold && (w_ready_pct >= 100 || bus_rng.percent(w_ready_pct));
+      axi_awready <= #(DRIVE_NS) !axi_hold && (aw_ready_pct >= 100 || bus_rng.percent(aw_ready_pct));
+      axi_wready <= #(DRIVE_NS) !axi_hold && (w_ready_pct >= 100 || bus_rng.percent(w_ready_pct));
     end
   end
 
@@ -503,21 +545,28 @@ module te_tb;
   bit [11:0]   dbg_tag;
   bit          dbg_second;
   int          dbg_gap_pct;
+  bit          first_word_due = 0;
   int          dbg_ready_pct;
 
   always @(posedge enc_clk) begin
     if (dbg_req_valid && dbg_req_ready) begin
-      if (!enc_rst_n || enc_cycle - epoch_release < 2)
+      if (!enc_rst_n || enc_cycle - epoch_release < (test_mode ? 0 : 2))
         fail($sformatf("cycle %0d: debug word accepted in reset or before the reset synchronizer released", enc_cycle));
       void'(dbg_words.pop_front());
     end
+    // With the synchronizer bypassed, the word that waits through the reset goes in the first cycle after it.
+    if (first_word_due && enc_rst_n && dbg_req_valid) begin
+      if (test_mode && !dbg_req_ready)
+        fail($sformatf("cycle %0d: debug word not accepted in the first cycle after enc_rst_n in test mode", enc_cycle));
+      first_word_due = 0;
+    end
     if (!(dbg_req_valid && !dbg_req_ready)) begin
-      if (dbg_words.size() != 0 && !(dbg_gap_pct > 0 && bus_rng.percent(dbg_gap_pct))) begin
-        dbg_req_valid <= 1;
-        dbg_req_data <= dbg_words[0];
+      if (dbg_words.size() != 0 && !(dbg_gap_pct > 0 && request_rng.percent(dbg_gap_pct))) begin
+        dbg_req_valid <= #(DRIVE_NS) 1;
+        dbg_req_data <= #(DRIVE_NS) dbg_words[0];
       end else begin
-        dbg_req_valid <= 0;
-        dbg_req_data <= bus_rng.next();
+        dbg_req_valid <= #(DRIVE_NS) 0;
+        dbg_req_data <= #(DRIVE_NS) request_rng.next();
       end
     end
   end
@@ -525,7 +574,7 @@ module te_tb;
   always @(posedge enc_clk) begin
     if (enc_rst_n && dbg_rsp_valid && dbg_rsp_ready)
       dbg_response(dbg_rsp_data);
-    dbg_rsp_ready <= dbg_ready_pct >= 100 || bus_rng.percent(dbg_ready_pct);
+    dbg_rsp_ready <= #(DRIVE_NS) dbg_ready_pct >= 100 || response_rng.percent(dbg_ready_pct);
   end
 
   function automatic void dbg_response(bit [31:0] word);
@@ -737,11 +786,13 @@ module te_tb;
     repeat (4) @(posedge enc_clk);
   endtask
 
-  task automatic enc_reset(real phase, real hold_ns);
+  task automatic enc_reset(real phase, real hold_ns, bit enable_first = 0);
     bit [31:0] value;
     int id;
     int status;
     longint cycle;
+    int gap_pct = dbg_gap_pct;
+    bit [31:0] trace_ctrl = m_trace_ctrl | 32'h1;
     @(posedge enc_clk);
     #(phase * period_ns);
     enc_rst_n = 0;
@@ -753,8 +804,14 @@ module te_tb;
     expect_known = 0;
     flush_pending = 0;
     #(hold_ns);
+
     // request waiting for the first cycle after release
-    id = dbg_submit(OP_READ, REG_ID, 0, ST_DONE, 0);
+    dbg_gap_pct = 0;
+    if (enable_first)
+      id = dbg_submit(OP_WRITE, REG_TRACE_CTRL, trace_ctrl, ST_DONE, 1);
+    else
+      id = dbg_submit(OP_READ, REG_ID, 0, ST_DONE, 0);
+    first_word_due = 1;
     @(posedge enc_clk);
     #(0.4 * period_ns);
     enc_rst_n = 1;
@@ -762,9 +819,92 @@ module te_tb;
     stream.epoch_base = epoch_release;
     record.add_config(enc_cycle, 3'b111, 4096);
     dbg_wait(id, value, status, cycle);
-    if (value != 32'h5445_0001)
+    dbg_gap_pct = gap_pct;
+    if (enable_first)
+      mirror_write(REG_TRACE_CTRL, trace_ctrl, cycle);
+    else if (value != 32'h5445_0001)
       fail($sformatf("ID reads %h after enc_rst_n", value));
   endtask
+
+  // Every reset is asserted while the clock pins move to scan_clk, as a tester does.
+  task automatic enter_test_mode();
+    stop_harts();
+    @(posedge enc_clk);
+    #(0.3 * period_ns);
+    enc_rst_n = 0;
+    for (int h = 0; h < 4; h++) begin
+      hart_rst_n[h] = 0;
+      record.add_event(EV_HART_RESET, h, enc_cycle);
+      record.events[$].power_up = 1;
+    end
+    stream.restart(STORED_EPOCH, enc_cycle, enc_cycle);
+    dbg_expects.delete();
+    dbg_words.delete();
+    dbg_second = 0;
+    mirror_reset();
+    expect_known = 0;
+    flush_pending = 0;
+    repeat (4) @(posedge enc_clk);
+
+    test_mode = 1;
+    test_clocking = 1;
+    period_ns = SCAN_PERIOD_NS;
+    for (int h = 0; h < 4; h++)
+      hart_period_ns[h] = SCAN_PERIOD_NS;
+    repeat (10) @(posedge enc_clk);
+
+    #(0.3 * period_ns);
+    enc_rst_n = 1;
+    for (int h = 0; h < 4; h++) begin
+      hart_rst_n[h] = 1;
+      record.events[record.events.size() - 4 + h].released = enc_cycle;
+    end
+    epoch_release = enc_cycle;
+    stream.epoch_base = epoch_release;
+    record.add_config(enc_cycle, 3'b111, 4096);
+    repeat (4) @(posedge enc_clk);
+  endtask
+
+  // all four hart resets together, with the same groups on every port
+  task automatic test_mode_hart_reset(int hold_cycles);
+    @(posedge enc_clk);
+    #(0.3 * period_ns);
+    for (int h = 0; h < 4; h++) begin
+      hart_rst_n[h] = 0;
+      record.add_event(EV_HART_RESET, h, enc_cycle);
+    end
+    repeat (hold_cycles) @(posedge enc_clk);
+    #(0.3 * period_ns);
+    for (int h = 0; h < 4; h++) begin
+      hart_rst_n[h] = 1;
+      record.events[record.events.size() - 4 + h].released = enc_cycle;
+    end
+  endtask
+
+  // first SYNC after a given cycle, the same on every hart
+  function automatic void compare_harts(longint after, string what);
+    stored_t first [4];
+    for (int h = 0; h < 4; h++) begin
+      first[h].kind = STORED_EPOCH;
+      foreach (record.packets[h][k])
+        if (record.packets[h][k].kind == STORED_PACKET && record.packets[h][k].cycle > after &&
+            header_type(record.packets[h][k].packet.header) == SYNC) begin
+          first[h] = record.packets[h][k];
+          break;
+        end
+      if (first[h].kind != STORED_PACKET) begin
+        fail($sformatf("%s: hart %0d has no SYNC after cycle %0d", what, h, after));
+        return;
+      end
+    end
+    for (int h = 1; h < 4; h++)
+      if ((first[h].packet.header & ~(64'h7ff << 50)) != (first[0].packet.header & ~(64'h7ff << 50)) ||
+          first[h].packet.flit1 != first[0].packet.flit1) begin
+        fail($sformatf("%s: hart %0d opens with %s, hart 0 with %s", what, h, packet_text(first[h].packet), packet_text(first[0].packet)));
+        return;
+      end
+    $display("%s: every hart opens with %s", what, packet_text(first[0].packet));
+  endfunction
 
   task automatic hart_reset(int h, int hold_cycles);
     int id;
@@ -1005,9 +1145,152 @@ module te_tb;
     $display("FIGURE flits_per_cycle %0.3f", real'(stream.flits) / real'(enc_cycle - start));
   endtask
 
+  // sustained sink rate
+  int     sustain_window = 0;
+  longint sustain_first = -1;
+  longint sustain_beats = 0;
+
+  always @(posedge enc_clk) begin
+    if (sustain_window > 0 && enc_rst_n && axi_wvalid && axi_wready) begin
+      if (sustain_first < 0)
+        sustain_first = enc_cycle;
+      if (enc_cycle < sustain_first + sustain_window)
+        sustain_beats++;
+    end
+  end
+
+  // second window, with six-beat bursts
+  int     short_window = 0;
+  longint short_first = -1;
+  longint short_beats = 0;
+  int     short_bursts = 0;
+  int     short_full_bursts = 0;
+
+  always @(posedge enc_clk) begin
+    if (short_window > 0 && enc_rst_n) begin
+      if (short_first < 0 && axi_wvalid && axi_wready)
+        short_first = enc_cycle;
+      if (short_first >= 0 && enc_cycle < short_first + short_window) begin
+        if (axi_wvalid && axi_wready)
+          short_beats++;
+        if (axi_awvalid && axi_awready) begin
+          short_bursts++;
+          if (axi_awlen == m_axi_ctrl[7:0])
+            short_full_bursts++;
+        end
+      end
+    end
+  end
+
+  // flits that the offered groups make when none is dropped
+  function automatic longint offered_flits(longint from, longint to);
+    longint flits = 0;
+    for (int h = 0; h < 4; h++) begin
+      te_hart_model probe = new();
+      probe.enables = enables_of(m_trace_ctrl);
+      foreach (record.offers[h][q]) begin
+        if (record.offers[h][q].ignored)
+          continue;
+        probe.encode(record.offers[h][q].data);
+        if (record.offers[h][q].cycle >= from && record.offers[h][q].cycle < to)
+          foreach (probe.out[k])
+            flits += probe.out[k].two_flits ? 2 : 1;
+        probe.out.delete();
+      end
+    end
+    return flits;
+  endfunction
+
+  task automatic wait_saturated(longint last_cycle);
+    while (enc_cycle < last_cycle) begin
+      @(posedge enc_clk);
+      for (int h = 0; h < 4; h++)
+        if (source[h].scripted.size() == 0)
+          abort($sformatf("hart %0d ran out of groups before the end of the window", h));
+    end
+  endtask
+
+  // funnel saturated, sink always ready
+  task automatic test_sustained();
+    int event_permille = 500;
+    int long_permille = 500;
+    int groups = 10500;
+    int more_groups = 3500;
+    haddr_t resume [4];
+    bit [31:0] short_ctrl = 32'h0000_3005;
+    longint offered;
+    longint short_offered;
+    real short_pct;
+    run_limit_ns = 40000;
+    b_delay_max = 0;
+    void'($value$plusargs("event_permille=%d", event_permille));
+    void'($value$plusargs("long_permille=%d", long_permille));
+    power_up();
+    basic_setup(0);
+    enable_all(3'b011);
+    for (int h = 0; h < 4; h++) begin
+      scripts.event_mix(source[h].scripted, 47'h0000_0200_0000 + haddr_t'(h) * 47'h0100_0000, groups, event_permille, long_permille);
+      resume[h] = scripts.b.pc;
+    end
+
+    // groups for the six-beat window
+    for (int h = 0; h < 4; h++)
+      scripts.event_mix(source[h].scripted, resume[h], more_groups, event_permille, long_permille);
+    sustain_window = 10000;
+    start_scripts(0);
+
+    while (sustain_first < 0)
+      wait_saturated(enc_cycle + 1);
+    wait_saturated(sustain_first + sustain_window);
+    offered = offered_flits(sustain_first, sustain_first + sustain_window);
+
+    // Bursts of either length are legal from the request on, because the write can take effect before its response arrives.
+    m_axi_ctrl_before = m_axi_ctrl;
+    m_axi_ctrl = short_ctrl;
+    axi_ctrl_settling = 1;
+    reg_write(REG_AXI_CTRL, short_ctrl);
+    wait_saturated(enc_cycle + 200);
+    axi_ctrl_settling = 0;
+    wait_saturated(enc_cycle + 300);
+
+    // The harts pause until the staging buffer is empty, so that the window starts from a restart under six-beat bursts. A stream
+    // that keeps running holds the spacing of burst reads and funnel writes that the 16-beat bursts set, which hides bank conflicts.
+    for (int h = 0; h < 4; h++)
+      offering[h] = 0;
+    wait_flush("six-beat restart", 5000);
+    repeat (20) @(posedge enc_clk);
+    short_window = 4000;
+    for (int h = 0; h < 4; h++)
+      offering[h] = 1;
+    while (short_first < 0)
+      wait_saturated(enc_cycle + 1);
+    wait_saturated(short_first + short_window);
+    short_offered = offered_flits(short_first, short_first + short_window);
+    finish_run();
+
+    $display("sustained window: cycles %0d to %0d, %0d W beats, %0d flits offered", sustain_first, sustain_first + sustain_window - 1,
+             sustain_beats, offered);
+    if (offered <= 2 * longint'(sustain_window))
+      fail($sformatf("the harts offered %0d flits in %0d cycles, which does not saturate the funnel", offered, sustain_window));
+    $display("FIGURE sustained_offered_flits_per_cycle %0.3f", real'(offered) / real'(sustain_window));
+    $display("FIGURE sustained_beat_pct %0.2f", 100.0 * real'(sustain_beats) / real'(sustain_window));
+
+    short_pct = 100.0 * real'(short_beats) / real'(short_window);
+    $display("six-beat window: cycles %0d to %0d, %0d W beats (%0.2f%%), %0d bursts of which %0d full, %0d flits offered",
+             short_first, short_first + short_window - 1, short_beats, short_pct, short_bursts, short_full_bursts, short_offered);
+    if (short_offered <= 2 * longint'(short_window))
+      fail($sformatf("the harts offered %0d flits in %0d cycles of six-beat bursts, which does not saturate the funnel", short_offered, short_window));
+    if (short_full_bursts == 0)
+      fail("no six-beat burst in the window after AXI_CTRL was written");
+    if (100 * short_beats < 99 * longint'(short_window))
+      fail($sformatf("with six-beat bursts %0d of %0d cycles carry a W beat (%0.2f%%), below 99%%", short_beats, short_window, short_pct));
+  endtask
+
   // enc_rst_n alone in mid-traffic
   task automatic test_enc_reset();
-    run_limit_ns = 40000;
+    longint enc_reset_cycle;
+    longint hart_reset_cycle;
+    run_limit_ns = 90000;
     check_dropped = 0;
     aw_ready_pct = 80;
     w_ready_pct = 80;
@@ -1036,7 +1319,32 @@ module te_tb;
       enable_all();
     end
     wait_ns(1500);
+
+    // Test mode puts scan_clk on every clock pin and bypasses the reset synchronizers, so the four partitions
+    // leave each reset in the same cycle and, given the same groups, must open their streams alike.
+    enter_test_mode();
+    basic_setup();
+    enable_all(3'b011);
+    begin
+      group_t groups [$];
+      scripts.event_mix(groups, 47'h0000_0300_0000, 1200, 150, 500);
+      for (int h = 0; h < 4; h++) begin
+        source[h].former = null;
+        source[h].scripted = groups;
+        stall_pct[h] = 0;
+        offering[h] = 1;
+      end
+    end
+    repeat (150) @(posedge enc_clk);
+    enc_reset_cycle = enc_cycle;
+    enc_reset(0.3, 9.0 * SCAN_PERIOD_NS, 1);
+    repeat (150) @(posedge enc_clk);
+    hart_reset_cycle = enc_cycle;
+    test_mode_hart_reset(9);
+    repeat (150) @(posedge enc_clk);
     finish_run();
+    compare_harts(enc_reset_cycle, "enc_rst_n in test mode");
+    compare_harts(hart_reset_cycle, "hart resets in test mode");
   endtask
 
   // each hart reset alone
@@ -1610,6 +1918,9 @@ module te_tb;
 
     rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
     bus_rng = new(rng.next());
+    // Processes on one clock edge run in an order that each build may choose, so none of them shares a generator.
+    request_rng = new(bus_rng.next());
+    response_rng = new(bus_rng.next());
     for (int h = 0; h < 4; h++) begin
       hart_rng[h] = new(rng.next());
       source[h] = new();
@@ -1682,6 +1993,7 @@ module te_tb;
       "workload": test_workload();
       "peak": test_peak();
       "burst": test_burst();
+      "sustained": test_sustained();
       "enc_reset": test_enc_reset();
       "hart_reset": test_hart_reset();
       "overflow": test_overflow();
