@@ -15,15 +15,11 @@ PART_WORK := $(PROJECT)/$(BUILD)/te_part
 PART_RESULTS := $(BUILD)/te_part/results/asap7/te_part/base
 PART_LOGS := $(BUILD)/te_part/logs/asap7/te_part/base
 PART_VIEWS := $(BUILD)/te_part/views
-# The top is floorplanned and placed against the placed partition's views, so
-# that it need not wait for the partition's routing. The routed partition's
-# views take over from the top's clock tree on.
+# The top takes the routed partition's views, the same that its sign-off
+# reads. CI places the top's pins against the placed partition's views, so
+# that it need not wait for the partition's routing.
 PART_PLACED_VIEWS := $(BUILD)/te_part/views_placed
-# The top's clock tree and routing take the views of the globally routed
-# partition, whose tree latency is within a few ps of the routed one, so
-# that the top need not wait for the partition's detailed routing. Sign-off
-# and the hand-off take the routed partition's views.
-PART_ROUTING_VIEWS := $(BUILD)/te_part/views_routing
+TOP_PART_VIEWS ?= $(PART_VIEWS)
 PART = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/config.mk WORK_HOME=$(PART_WORK)
 PART_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_part/finish.mk WORK_HOME=$(PART_WORK)
 
@@ -32,14 +28,15 @@ TOP_RESULTS := $(BUILD)/te_top/results/asap7/te_top/base
 TOP_LOGS := $(BUILD)/te_top/logs/asap7/te_top/base
 TOP_VIEWS := $(BUILD)/te_top/views
 TOP = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/config.mk WORK_HOME=$(TOP_WORK)
-TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(PART_PLACED_VIEWS)
+TOP_PLACE = $(TOP) PART_VIEWS=$(PROJECT)/$(TOP_PART_VIEWS)
 TOP_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/finish.mk WORK_HOME=$(TOP_WORK) \
-  PART_VIEWS=$(PROJECT)/$(PART_ROUTING_VIEWS) ADDITIONAL_GDS=$(PROJECT)/$(PART_RESULTS)/6_final.gds
+  PART_VIEWS=$(PROJECT)/$(TOP_PART_VIEWS) ADDITIONAL_GDS=$(PROJECT)/$(PART_RESULTS)/6_final.gds
 
 .PHONY: all part top part-synth part-floorplan part-gp part-place part-cts part-grt part-route \
-  part-final part-abstract part-routing-abstract part-placed-abstract part-report \
+  part-final part-abstract part-placed-abstract part-report \
   top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-final top-abstract top-report handoff flow-check check-floorplan \
   check-floorplan-top check-pins-top check-floorplan-bad check-floorplan-top-bad \
+  check-floorplan-top-outline-bad check-floorplan-top-keepout-bad check-pins-top-early \
   bench early ci signoff signoff-part signoff-top clean FORCE
 
 all: part top
@@ -62,10 +59,13 @@ $(STAMPS)/%.sha: FORCE
 FORCE:
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# The partition's sources, as its design description lists them, so that a
+# change to the top's modules does not repeat the partition.
+PART_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/te_part.json'))['files']))")
 PART_SDC := $(sort $(wildcard constraints/te_part_*.sdc))
 TOP_SDC := $(sort $(wildcard constraints/te_top_*.sdc))
 
-STAMP_part-synth = $(RTL) flow/te_part/config.mk
+STAMP_part-synth = $(PART_RTL) flow/te_part/config.mk
 STAMP_part-floorplan = $(PART_SDC) flow/te_part/config.mk flow/te_part/macros.tcl \
   flow/te_part/pdn.tcl flow/scripts/core_size.tcl flow/scripts/scan_swap.tcl
 STAMP_part-gp = $(PART_SDC) flow/te_part/config.mk flow/te_part/pins.tcl \
@@ -79,14 +79,14 @@ STAMP_part-route = flow/te_part/finish.mk
 STAMP_part-final = flow/te_part/finish.mk flow/scripts/final.tcl
 STAMP_part-abstract = $(PART_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 STAMP_top-synth = $(RTL) flow/te_top/config.mk
-STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl \
+STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl $(TOP_PART_VIEWS)/te_part.lef \
   flow/te_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/trace.tcl
 STAMP_top-pins = $(TOP_SDC) flow/te_top/config.mk flow/te_top/pins.tcl
 STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/scripts/scan_stitch.tcl \
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
-  $(PART_ROUTING_VIEWS)/te_part_latency.txt
+  $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl
 STAMP_top-grt = flow/te_top/finish.mk
 STAMP_top-route = flow/te_top/finish.mk
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
@@ -143,14 +143,6 @@ $(PART_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/6_final.gds $(STAMPS)/part-abstr
 	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_VIEWS) > /dev/null || exit 1; \
 	done
 
-part-routing-abstract: $(PART_ROUTING_VIEWS)/te_part_slow.lib
-$(PART_ROUTING_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/5_1_grt.odb $(STAMPS)/part-abstract.sha
-	mkdir -p $(PART_ROUTING_VIEWS)
-	for corner in fast typical slow; do \
-	  $(PART_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=routing_abstract_$$corner \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(PROJECT)/$(PART_ROUTING_VIEWS) VIEW_STAGE=5_1_grt > /dev/null || exit 1; \
-	done
-
 part-placed-abstract: $(PART_PLACED_VIEWS)/te_part_slow.lib
 $(PART_PLACED_VIEWS)/te_part_slow.lib: $(PART_RESULTS)/3_place.odb $(STAMPS)/part-abstract.sha
 	mkdir -p $(PART_PLACED_VIEWS)
@@ -165,7 +157,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(STAMPS)/top-synth.sha
 	$(TOP) do-yosys-canonicalize do-yosys
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(PART_PLACED_VIEWS)/te_part_slow.lib $(STAMPS)/top-floorplan.sha
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-floorplan.sha
 	cp constraints/te_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_PLACE) do-1_synth
 	$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
@@ -180,8 +172,10 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(STAMPS)/top-place
 	$(TOP_PLACE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PART_ROUTING_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
-	$(TOP_FINISH) do-4_1_cts do-4_cts
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
+	$(TOP_FINISH) do-4_1_cts
+	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/4_shift.sdc
+	$(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
@@ -206,8 +200,11 @@ $(TOP_VIEWS)/te_top_slow.lib: $(TOP_RESULTS)/6_final.gds $(PART_VIEWS)/te_part_s
 	done
 
 # hand-off views of both levels: layout, abstract, timing views by corner,
-# netlist, parasitics, constraints by mode and the skew schedule
+# netlist, parasitics, stand-alone constraints by mode and corner, and the
+# skew schedule. The constraints take their latencies from sign-off's
+# parasitics, so the hand-off follows sign-off.
 HANDOFF := build/handoff
+HANDOFF_RUN ?= commit $(shell git rev-parse --short HEAD 2>/dev/null)
 handoff: $(PART_VIEWS)/te_part_slow.lib $(TOP_VIEWS)/te_top_slow.lib
 	rm -rf $(HANDOFF)
 	for level in te_part te_top; do \
@@ -217,9 +214,9 @@ handoff: $(PART_VIEWS)/te_part_slow.lib $(TOP_VIEWS)/te_top_slow.lib
 	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
 	  cp $$views/$$level.lef $$views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/$${level}_common.sdc \
-	    constraints/$${level}_skew.csv $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_skew.csv $(HANDOFF)/$$level/; \
 	done
+	$(MAKE) --no-print-directory handoff-sdc
 	ls -l $(HANDOFF)/*
 
 # placed timing of each mode at both corners, with the committed constraints
@@ -275,10 +272,30 @@ check-floorplan-top-bad: $(TOP_RESULTS)/3_place.odb
 	@grep -q "^FAIL  channels of" $(TOP_LOGS)/check_floorplan_bad.log
 	@echo "the check refused the bad top floorplan"
 
+# The outline's bad case widens the die by 14 um, and the keep-out's moves the
+# keep-out to the north-west corner.
+check-floorplan-top-outline-bad: $(TOP_RESULTS)/3_place.odb
+	-$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_outline_bad \
+	  CHECK_DB=$(PROJECT)/$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(TOP_RESULTS)/2_floorplan.odb \
+	  CHECK_DAMAGE=$(PROJECT)/tests/cases/floorplan_top_outline_bad.tcl > /dev/null
+	@grep "^FAIL" $(TOP_LOGS)/check_floorplan_outline_bad.log
+	@grep -q "^FAIL  die .* um2 (limit 87000)" $(TOP_LOGS)/check_floorplan_outline_bad.log
+	@grep -q "^FAIL  aspect ratio" $(TOP_LOGS)/check_floorplan_outline_bad.log
+	@echo "the check refused the wider die"
+
+check-floorplan-top-keepout-bad: $(TOP_RESULTS)/3_place.odb
+	-$(TOP_PLACE) run RUN_SCRIPT=$(PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_keepout_bad \
+	  CHECK_DB=$(PROJECT)/$(TOP_RESULTS)/3_place.odb CHECK_FLOORPLAN_DB=$(PROJECT)/$(TOP_RESULTS)/2_floorplan.odb \
+	  CHECK_DAMAGE=$(PROJECT)/tests/cases/floorplan_top_keepout_bad.tcl > /dev/null
+	@grep "^FAIL" $(TOP_LOGS)/check_floorplan_keepout_bad.log
+	@grep -q "^FAIL  keep-out of" $(TOP_LOGS)/check_floorplan_keepout_bad.log
+	@echo "the check refused the moved keep-out"
+
 SIGNOFF := signoff
 
 include mk/scan.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 bench:
 	$(SIGNOFF) run signoff/te_part.toml -j 8 --only lock,design,bench,mutants,coverage
@@ -301,7 +318,11 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top
+CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top-early
+
+# CI places the top's pins against the placed partition's views.
+check-pins-top-early: $(PART_PLACED_VIEWS)/te_part_slow.lib
+	$(MAKE) --no-print-directory check-pins-top TOP_PART_VIEWS=$(PART_PLACED_VIEWS)
 
 ci:
 	$(call run_steps,$(CI_STEPS))
@@ -309,7 +330,8 @@ ci:
 # Sign-off rebuilds both levels to GDS and their views, runs the command at
 # each level and then the project's own checks.
 SIGNOFF_STEPS := signoff-part signoff-top scan-sim-part scan-sim-top reset-sim shift-exceptions \
-  flat-timing check-clock check-cells-part check-cells-top check-floorplan check-floorplan-top
+  shift-exceptions-top flat-timing check-clock check-cells-part check-cells-top check-floorplan check-floorplan-top \
+  handoff
 
 signoff-part: $(PART_RESULTS)/6_final.gds
 	$(SIGNOFF) run signoff/te_part.toml -j 8
@@ -317,7 +339,7 @@ signoff-part: $(PART_RESULTS)/6_final.gds
 signoff-top: $(TOP_RESULTS)/6_final.gds $(PART_VIEWS)/te_part_slow.lib
 	$(SIGNOFF) run signoff/te_top.toml -j 8
 
-signoff: handoff
+signoff: $(PART_VIEWS)/te_part_slow.lib $(TOP_VIEWS)/te_top_slow.lib
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 clean:

@@ -26,10 +26,12 @@ set enc_side [at_mean_arrival enc_clk]
 set retire [get_ports {retire_valid retire_data[*]}]
 set_input_delay -max 640 {*}$hart_side $retire
 # The top can time this port only against the partition's hart_clk pin,
-# which its registers follow by the partition's own tree (about 135 ps at
-# SS). The partition therefore keeps hold for a launch up to 150 ps ahead of
-# its registers' mean arrival, so that the top needs no hold buffers here.
-set_input_delay -min -150 {*}$hart_side $retire
+# which its registers follow by the partition's own tree. That tree reads
+# 87 ps at FF on the routed partition (run r09), so the partition keeps hold
+# for a launch up to 110 ps ahead of its registers' mean arrival, 23 ps of it
+# for the top's trunk and the tree's spread, and the top needs no hold
+# buffers here.
+set_input_delay -min -110 {*}$hart_side $retire
 
 # link, configuration and status
 # The partition's registers and the top's are balanced within the 40 ps

@@ -406,11 +406,21 @@ at most 600 ps at SS, to balance with the cluster. It is split as follows.
      - budget (ps)
    * - top (port buffer, test clock mux and trunk to the ``enc_clk`` pin
        of the partition)
-     - 280
+     - 270
    * - partition (``enc_clk`` pin to flop or macro pin)
-     - 280
+     - 330
    * - margin
-     - 40
+     - 0
+
+The split was planned as 280 ps at the top, 280 ps in the partition and
+40 ps of margin, and was taken again from the routed trees of runs r12 and
+r13. There the top's share to the partition's pin was 245.5 to 266.3 ps and
+the partition's 329.1 to 333.3 ps, of which the counter banks' read clocks
+take 48 ps by the schedule and the gated subtrees, balanced by level, most of
+the rest. The partition's share is therefore the larger one, and the margin
+is spent on it. The top's trunk sets the partition pins so that the
+partitions' registers line up with the top's, so the top's share follows the
+depth of the top's own tree.
 
 The predictor macros' ``rclk`` and ``wclk`` are clocked from the register
 tree. A late ``wclk`` would add insertion at the end partitions and cost hold

@@ -30,7 +30,8 @@ $(SCAN_WORK)/te_top.libs: flow/te_top/config.mk
 
 SCAN_SIM = $(SCAN_PYTHON) scripts/scan_sim.py --macros $(SCAN_MACROS) --sdc $(SCAN_SDC)
 
-.PHONY: scan-sim-part scan-sim-top scan-sim-bad reset-sim reset-sim-bad shift-exceptions shift-exceptions-bad
+.PHONY: scan-sim-part scan-sim-top scan-sim-bad reset-sim reset-sim-bad shift-exceptions shift-exceptions-top \
+  shift-exceptions-bad
 
 # scan shift
 scan-sim-part: $(SCAN_WORK)/te_part.libs
@@ -80,6 +81,14 @@ shift-exceptions: $(SCAN_WORK)/te_part.libs
 	$(call scan_netlist,$(NETLIST),te_part)
 	$(SCAN_PYTHON) scripts/shift_exceptions.py --netlist $(call scan_verilog,$(NETLIST),te_part) \
 	  --liberty $$(cat $<) --sdc $(SCAN_SDC)
+
+# At the top the same exceptions hold inside each of the four partitions, with
+# scan_en from the top's port.
+shift-exceptions-top: $(SCAN_WORK)/te_top.libs
+	$(call scan_netlist,$(TOP_NETLIST),te_top)
+	$(call scan_netlist,$(NETLIST),te_part)
+	$(SCAN_PYTHON) scripts/shift_exceptions.py --netlist $(call scan_verilog,$(TOP_NETLIST),te_top) \
+	  $(call scan_verilog,$(NETLIST),te_part) --liberty $$(cat $<) --sdc $(SCAN_SDC)
 
 # The bad case takes one group register flop's scan enable from test_mode,
 # which the shift simulation cannot tell apart, and the proof must refuse it.

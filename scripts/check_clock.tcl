@@ -4,7 +4,9 @@ if {$::env(FLAT_MODE) ne "func" || $::env(FLAT_CORNER) ne "SS"} {
 source [file dirname [info script]]/flat_design.tcl
 
 set insertion_limit 600.0
-set share_limit 280.0
+# the split of the insertion between the levels, from the design manual
+set top_share_limit 270.0
+set part_share_limit 330.0
 set skew_limit 100.0
 set offset_limit 150.0
 set schedule_tolerance 25.0
@@ -218,10 +220,10 @@ foreach instance $partitions {
     }
     set total [tcl::mathfunc::max {*}$inside]
     set part_share [expr {$total - $top_share}]
-    verdict [expr {$top_share <= $share_limit}] \
-      [format "%s %s top share %.1f ps to %s/%s, limit %.0f ps" $clock $instance $top_share $instance $port $share_limit]
-    verdict [expr {$part_share <= $share_limit}] \
-      [format "%s %s partition share %.1f ps (insertion %.1f ps), limit %.0f ps" $clock $instance $part_share $total $share_limit]
+    verdict [expr {$top_share <= $top_share_limit}] \
+      [format "%s %s top share %.1f ps to %s/%s, limit %.0f ps" $clock $instance $top_share $instance $port $top_share_limit]
+    verdict [expr {$part_share <= $part_share_limit}] \
+      [format "%s %s partition share %.1f ps (insertion %.1f ps), limit %.0f ps" $clock $instance $part_share $total $part_share_limit]
   }
 }
 

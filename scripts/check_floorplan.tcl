@@ -13,6 +13,8 @@ set starting [[$starting_db getChip] getBlock]
 
 if {[info exists ::env(CHECK_DAMAGE)]} {
   source $::env(CHECK_DAMAGE)
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
 }
 
 source [file join [file dirname [info script]] verdict.tcl]
@@ -33,6 +35,8 @@ switch $design {
     }
     set chains {0 hart_clk 1 enc_clk 2 enc_clk 3 enc_clk}
     set keep_out 0
+    set max_die_area 11100
+    set aspect ""
   }
   te_top {
     set utilization {}
@@ -45,10 +49,24 @@ switch $design {
     }
     set chains {16 enc_clk 17 enc_clk}
     set keep_out 20.0
+    set max_die_area 87000
+    set aspect 2.5
   }
   default {
     error "no targets for $design"
   }
+}
+
+# outline
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {$die_area <= $max_die_area}] \
+  [format "die %.2f x %.2f um, %.0f um2 (limit %d)" $die_width $die_height $die_area $max_die_area]
+if {$aspect ne ""} {
+  set ratio [expr {$die_width / $die_height}]
+  verdict [expr {abs($ratio - $aspect) <= 0.01 * $aspect}] \
+    [format "aspect ratio %.3f:1 (target %.1f:1 within 1%%)" $ratio $aspect]
 }
 
 # starting utilization: cells and macros after scan replacement, over the core
@@ -265,7 +283,7 @@ if {$keep_out > 0} {
   }
   set intruders [lsort -unique $intruders]
   verdict [expr {$placement_blocked && $routing_blocked && ![llength $intruders]}] \
-    "keep-out of $keep_out um at the north-east corner: placement blocked $placement_blocked, M1 to M4 blocked $routing_blocked[expr {[llength $intruders] ? ", holds [lrange $intruders 0 3]" : ""}]"
+    "keep-out of $keep_out um at the north-east corner (x [format %.2f [microns $x0]] to [format %.2f [microns [$die xMax]]], y [format %.2f [microns $y0]] to [format %.2f [microns [$die yMax]]]): placement blocked $placement_blocked, M1 to M4 blocked $routing_blocked[expr {[llength $intruders] ? ", holds [lrange $intruders 0 3]" : ""}]"
 }
 
 # scan chains

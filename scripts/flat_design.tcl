@@ -49,24 +49,8 @@ if {$draft} {
 # The hart clocks and enc_clk have no common period (1010), and every path
 # between them is bounded by the partitions' crossing exceptions.
 suppress_msg 1212 1010
-foreach library $libraries {
-  set text ""
-  if {[file extension $library] eq ".lib"} {
-    set stream [open $library]
-    set text [read $stream]
-    close $stream
-  }
-  # A clock gate held open by case analysis passes no rising edge while its
-  # falling-only arc keeps this condition, so the condition is dropped from
-  # a copy of the library. The sign-off timer reads the kit the same way.
-  if {[regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
-    set library $work/liberty/[file tail $library]
-    set stream [open $library w]
-    puts -nonewline $stream $text
-    close $stream
-  }
-  read_liberty $library
-}
+source [file join [file dirname [info script]] liberty.tcl]
+read_liberty_files $libraries $work
 
 if {[llength [get_lib_cells -quiet */te_part]]} {
   error "a Liberty view of te_part is loaded, and the partition must be linked from its netlist"

@@ -68,97 +68,87 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties scan_out low"
 
-# Bump array. Each net has a bump every 50 um on its own M9 straps, in rows at
-# y = 25, 75, 125 and 175 um, and the two nets are 25 um apart across. Each
-# 16 um pad feeds its strap at three points, at its centre and 6 um either side.
+# Bump array over the 466 x 186.4 um die. Each net has nine columns of bumps
+# 50 um apart on its own M9 straps, in rows at y = 18.2, 68.2, 118.2 and
+# 168.2 um, centred on the die, and the two nets are 25 um apart across. Each
+# 16 um pad feeds its strap at three points, at its centre and 6 um either
+# side.
 [power]
 sources.VDD = [
-  ["M9", 38.58, 19.00], ["M9", 38.58, 25.00], ["M9", 38.58, 31.00],
-  ["M9", 88.58, 19.00], ["M9", 88.58, 25.00], ["M9", 88.58, 31.00],
-  ["M9", 138.58, 19.00], ["M9", 138.58, 25.00], ["M9", 138.58, 31.00],
-  ["M9", 188.58, 19.00], ["M9", 188.58, 25.00], ["M9", 188.58, 31.00],
-  ["M9", 238.58, 19.00], ["M9", 238.58, 25.00], ["M9", 238.58, 31.00],
-  ["M9", 288.58, 19.00], ["M9", 288.58, 25.00], ["M9", 288.58, 31.00],
-  ["M9", 338.58, 19.00], ["M9", 338.58, 25.00], ["M9", 338.58, 31.00],
-  ["M9", 388.58, 19.00], ["M9", 388.58, 25.00], ["M9", 388.58, 31.00],
-  ["M9", 438.58, 19.00], ["M9", 438.58, 25.00], ["M9", 438.58, 31.00],
-  ["M9", 488.58, 19.00], ["M9", 488.58, 25.00], ["M9", 488.58, 31.00],
-  ["M9", 38.58, 69.00], ["M9", 38.58, 75.00], ["M9", 38.58, 81.00],
-  ["M9", 88.58, 69.00], ["M9", 88.58, 75.00], ["M9", 88.58, 81.00],
-  ["M9", 138.58, 69.00], ["M9", 138.58, 75.00], ["M9", 138.58, 81.00],
-  ["M9", 188.58, 69.00], ["M9", 188.58, 75.00], ["M9", 188.58, 81.00],
-  ["M9", 238.58, 69.00], ["M9", 238.58, 75.00], ["M9", 238.58, 81.00],
-  ["M9", 288.58, 69.00], ["M9", 288.58, 75.00], ["M9", 288.58, 81.00],
-  ["M9", 338.58, 69.00], ["M9", 338.58, 75.00], ["M9", 338.58, 81.00],
-  ["M9", 388.58, 69.00], ["M9", 388.58, 75.00], ["M9", 388.58, 81.00],
-  ["M9", 438.58, 69.00], ["M9", 438.58, 75.00], ["M9", 438.58, 81.00],
-  ["M9", 488.58, 69.00], ["M9", 488.58, 75.00], ["M9", 488.58, 81.00],
-  ["M9", 38.58, 119.00], ["M9", 38.58, 125.00], ["M9", 38.58, 131.00],
-  ["M9", 88.58, 119.00], ["M9", 88.58, 125.00], ["M9", 88.58, 131.00],
-  ["M9", 138.58, 119.00], ["M9", 138.58, 125.00], ["M9", 138.58, 131.00],
-  ["M9", 188.58, 119.00], ["M9", 188.58, 125.00], ["M9", 188.58, 131.00],
-  ["M9", 238.58, 119.00], ["M9", 238.58, 125.00], ["M9", 238.58, 131.00],
-  ["M9", 288.58, 119.00], ["M9", 288.58, 125.00], ["M9", 288.58, 131.00],
-  ["M9", 338.58, 119.00], ["M9", 338.58, 125.00], ["M9", 338.58, 131.00],
-  ["M9", 388.58, 119.00], ["M9", 388.58, 125.00], ["M9", 388.58, 131.00],
-  ["M9", 438.58, 119.00], ["M9", 438.58, 125.00], ["M9", 438.58, 131.00],
-  ["M9", 488.58, 119.00], ["M9", 488.58, 125.00], ["M9", 488.58, 131.00],
-  ["M9", 38.58, 169.00], ["M9", 38.58, 175.00], ["M9", 38.58, 181.00],
-  ["M9", 88.58, 169.00], ["M9", 88.58, 175.00], ["M9", 88.58, 181.00],
-  ["M9", 138.58, 169.00], ["M9", 138.58, 175.00], ["M9", 138.58, 181.00],
-  ["M9", 188.58, 169.00], ["M9", 188.58, 175.00], ["M9", 188.58, 181.00],
-  ["M9", 238.58, 169.00], ["M9", 238.58, 175.00], ["M9", 238.58, 181.00],
-  ["M9", 288.58, 169.00], ["M9", 288.58, 175.00], ["M9", 288.58, 181.00],
-  ["M9", 338.58, 169.00], ["M9", 338.58, 175.00], ["M9", 338.58, 181.00],
-  ["M9", 388.58, 169.00], ["M9", 388.58, 175.00], ["M9", 388.58, 181.00],
-  ["M9", 438.58, 169.00], ["M9", 438.58, 175.00], ["M9", 438.58, 181.00],
-  ["M9", 488.58, 169.00], ["M9", 488.58, 175.00], ["M9", 488.58, 181.00],
+  ["M9", 38.58, 12.20], ["M9", 38.58, 18.20], ["M9", 38.58, 24.20],
+  ["M9", 88.58, 12.20], ["M9", 88.58, 18.20], ["M9", 88.58, 24.20],
+  ["M9", 138.58, 12.20], ["M9", 138.58, 18.20], ["M9", 138.58, 24.20],
+  ["M9", 188.58, 12.20], ["M9", 188.58, 18.20], ["M9", 188.58, 24.20],
+  ["M9", 238.58, 12.20], ["M9", 238.58, 18.20], ["M9", 238.58, 24.20],
+  ["M9", 288.58, 12.20], ["M9", 288.58, 18.20], ["M9", 288.58, 24.20],
+  ["M9", 338.58, 12.20], ["M9", 338.58, 18.20], ["M9", 338.58, 24.20],
+  ["M9", 388.58, 12.20], ["M9", 388.58, 18.20], ["M9", 388.58, 24.20],
+  ["M9", 438.58, 12.20], ["M9", 438.58, 18.20], ["M9", 438.58, 24.20],
+  ["M9", 38.58, 62.20], ["M9", 38.58, 68.20], ["M9", 38.58, 74.20],
+  ["M9", 88.58, 62.20], ["M9", 88.58, 68.20], ["M9", 88.58, 74.20],
+  ["M9", 138.58, 62.20], ["M9", 138.58, 68.20], ["M9", 138.58, 74.20],
+  ["M9", 188.58, 62.20], ["M9", 188.58, 68.20], ["M9", 188.58, 74.20],
+  ["M9", 238.58, 62.20], ["M9", 238.58, 68.20], ["M9", 238.58, 74.20],
+  ["M9", 288.58, 62.20], ["M9", 288.58, 68.20], ["M9", 288.58, 74.20],
+  ["M9", 338.58, 62.20], ["M9", 338.58, 68.20], ["M9", 338.58, 74.20],
+  ["M9", 388.58, 62.20], ["M9", 388.58, 68.20], ["M9", 388.58, 74.20],
+  ["M9", 438.58, 62.20], ["M9", 438.58, 68.20], ["M9", 438.58, 74.20],
+  ["M9", 38.58, 112.20], ["M9", 38.58, 118.20], ["M9", 38.58, 124.20],
+  ["M9", 88.58, 112.20], ["M9", 88.58, 118.20], ["M9", 88.58, 124.20],
+  ["M9", 138.58, 112.20], ["M9", 138.58, 118.20], ["M9", 138.58, 124.20],
+  ["M9", 188.58, 112.20], ["M9", 188.58, 118.20], ["M9", 188.58, 124.20],
+  ["M9", 238.58, 112.20], ["M9", 238.58, 118.20], ["M9", 238.58, 124.20],
+  ["M9", 288.58, 112.20], ["M9", 288.58, 118.20], ["M9", 288.58, 124.20],
+  ["M9", 338.58, 112.20], ["M9", 338.58, 118.20], ["M9", 338.58, 124.20],
+  ["M9", 388.58, 112.20], ["M9", 388.58, 118.20], ["M9", 388.58, 124.20],
+  ["M9", 438.58, 112.20], ["M9", 438.58, 118.20], ["M9", 438.58, 124.20],
+  ["M9", 38.58, 162.20], ["M9", 38.58, 168.20], ["M9", 38.58, 174.20],
+  ["M9", 88.58, 162.20], ["M9", 88.58, 168.20], ["M9", 88.58, 174.20],
+  ["M9", 138.58, 162.20], ["M9", 138.58, 168.20], ["M9", 138.58, 174.20],
+  ["M9", 188.58, 162.20], ["M9", 188.58, 168.20], ["M9", 188.58, 174.20],
+  ["M9", 238.58, 162.20], ["M9", 238.58, 168.20], ["M9", 238.58, 174.20],
+  ["M9", 288.58, 162.20], ["M9", 288.58, 168.20], ["M9", 288.58, 174.20],
+  ["M9", 338.58, 162.20], ["M9", 338.58, 168.20], ["M9", 338.58, 174.20],
+  ["M9", 388.58, 162.20], ["M9", 388.58, 168.20], ["M9", 388.58, 174.20],
+  ["M9", 438.58, 162.20], ["M9", 438.58, 168.20], ["M9", 438.58, 174.20],
 ]
 sources.VSS = [
-  ["M9", 13.58, 19.00], ["M9", 13.58, 25.00], ["M9", 13.58, 31.00],
-  ["M9", 63.58, 19.00], ["M9", 63.58, 25.00], ["M9", 63.58, 31.00],
-  ["M9", 113.58, 19.00], ["M9", 113.58, 25.00], ["M9", 113.58, 31.00],
-  ["M9", 163.58, 19.00], ["M9", 163.58, 25.00], ["M9", 163.58, 31.00],
-  ["M9", 213.58, 19.00], ["M9", 213.58, 25.00], ["M9", 213.58, 31.00],
-  ["M9", 263.58, 19.00], ["M9", 263.58, 25.00], ["M9", 263.58, 31.00],
-  ["M9", 313.58, 19.00], ["M9", 313.58, 25.00], ["M9", 313.58, 31.00],
-  ["M9", 363.58, 19.00], ["M9", 363.58, 25.00], ["M9", 363.58, 31.00],
-  ["M9", 413.58, 19.00], ["M9", 413.58, 25.00], ["M9", 413.58, 31.00],
-  ["M9", 463.58, 19.00], ["M9", 463.58, 25.00], ["M9", 463.58, 31.00],
-  ["M9", 513.58, 19.00], ["M9", 513.58, 25.00], ["M9", 513.58, 31.00],
-  ["M9", 13.58, 69.00], ["M9", 13.58, 75.00], ["M9", 13.58, 81.00],
-  ["M9", 63.58, 69.00], ["M9", 63.58, 75.00], ["M9", 63.58, 81.00],
-  ["M9", 113.58, 69.00], ["M9", 113.58, 75.00], ["M9", 113.58, 81.00],
-  ["M9", 163.58, 69.00], ["M9", 163.58, 75.00], ["M9", 163.58, 81.00],
-  ["M9", 213.58, 69.00], ["M9", 213.58, 75.00], ["M9", 213.58, 81.00],
-  ["M9", 263.58, 69.00], ["M9", 263.58, 75.00], ["M9", 263.58, 81.00],
-  ["M9", 313.58, 69.00], ["M9", 313.58, 75.00], ["M9", 313.58, 81.00],
-  ["M9", 363.58, 69.00], ["M9", 363.58, 75.00], ["M9", 363.58, 81.00],
-  ["M9", 413.58, 69.00], ["M9", 413.58, 75.00], ["M9", 413.58, 81.00],
-  ["M9", 463.58, 69.00], ["M9", 463.58, 75.00], ["M9", 463.58, 81.00],
-  ["M9", 513.58, 69.00], ["M9", 513.58, 75.00], ["M9", 513.58, 81.00],
-  ["M9", 13.58, 119.00], ["M9", 13.58, 125.00], ["M9", 13.58, 131.00],
-  ["M9", 63.58, 119.00], ["M9", 63.58, 125.00], ["M9", 63.58, 131.00],
-  ["M9", 113.58, 119.00], ["M9", 113.58, 125.00], ["M9", 113.58, 131.00],
-  ["M9", 163.58, 119.00], ["M9", 163.58, 125.00], ["M9", 163.58, 131.00],
-  ["M9", 213.58, 119.00], ["M9", 213.58, 125.00], ["M9", 213.58, 131.00],
-  ["M9", 263.58, 119.00], ["M9", 263.58, 125.00], ["M9", 263.58, 131.00],
-  ["M9", 313.58, 119.00], ["M9", 313.58, 125.00], ["M9", 313.58, 131.00],
-  ["M9", 363.58, 119.00], ["M9", 363.58, 125.00], ["M9", 363.58, 131.00],
-  ["M9", 413.58, 119.00], ["M9", 413.58, 125.00], ["M9", 413.58, 131.00],
-  ["M9", 463.58, 119.00], ["M9", 463.58, 125.00], ["M9", 463.58, 131.00],
-  ["M9", 513.58, 119.00], ["M9", 513.58, 125.00], ["M9", 513.58, 131.00],
-  ["M9", 13.58, 169.00], ["M9", 13.58, 175.00], ["M9", 13.58, 181.00],
-  ["M9", 63.58, 169.00], ["M9", 63.58, 175.00], ["M9", 63.58, 181.00],
-  ["M9", 113.58, 169.00], ["M9", 113.58, 175.00], ["M9", 113.58, 181.00],
-  ["M9", 163.58, 169.00], ["M9", 163.58, 175.00], ["M9", 163.58, 181.00],
-  ["M9", 213.58, 169.00], ["M9", 213.58, 175.00], ["M9", 213.58, 181.00],
-  ["M9", 263.58, 169.00], ["M9", 263.58, 175.00], ["M9", 263.58, 181.00],
-  ["M9", 313.58, 169.00], ["M9", 313.58, 175.00], ["M9", 313.58, 181.00],
-  ["M9", 363.58, 169.00], ["M9", 363.58, 175.00], ["M9", 363.58, 181.00],
-  ["M9", 413.58, 169.00], ["M9", 413.58, 175.00], ["M9", 413.58, 181.00],
-  ["M9", 463.58, 169.00], ["M9", 463.58, 175.00], ["M9", 463.58, 181.00],
-  ["M9", 513.58, 169.00], ["M9", 513.58, 175.00], ["M9", 513.58, 181.00],
+  ["M9", 13.58, 12.20], ["M9", 13.58, 18.20], ["M9", 13.58, 24.20],
+  ["M9", 63.58, 12.20], ["M9", 63.58, 18.20], ["M9", 63.58, 24.20],
+  ["M9", 113.58, 12.20], ["M9", 113.58, 18.20], ["M9", 113.58, 24.20],
+  ["M9", 163.58, 12.20], ["M9", 163.58, 18.20], ["M9", 163.58, 24.20],
+  ["M9", 213.58, 12.20], ["M9", 213.58, 18.20], ["M9", 213.58, 24.20],
+  ["M9", 263.58, 12.20], ["M9", 263.58, 18.20], ["M9", 263.58, 24.20],
+  ["M9", 313.58, 12.20], ["M9", 313.58, 18.20], ["M9", 313.58, 24.20],
+  ["M9", 363.58, 12.20], ["M9", 363.58, 18.20], ["M9", 363.58, 24.20],
+  ["M9", 413.58, 12.20], ["M9", 413.58, 18.20], ["M9", 413.58, 24.20],
+  ["M9", 13.58, 62.20], ["M9", 13.58, 68.20], ["M9", 13.58, 74.20],
+  ["M9", 63.58, 62.20], ["M9", 63.58, 68.20], ["M9", 63.58, 74.20],
+  ["M9", 113.58, 62.20], ["M9", 113.58, 68.20], ["M9", 113.58, 74.20],
+  ["M9", 163.58, 62.20], ["M9", 163.58, 68.20], ["M9", 163.58, 74.20],
+  ["M9", 213.58, 62.20], ["M9", 213.58, 68.20], ["M9", 213.58, 74.20],
+  ["M9", 263.58, 62.20], ["M9", 263.58, 68.20], ["M9", 263.58, 74.20],
+  ["M9", 313.58, 62.20], ["M9", 313.58, 68.20], ["M9", 313.58, 74.20],
+  ["M9", 363.58, 62.20], ["M9", 363.58, 68.20], ["M9", 363.58, 74.20],
+  ["M9", 413.58, 62.20], ["M9", 413.58, 68.20], ["M9", 413.58, 74.20],
+  ["M9", 13.58, 112.20], ["M9", 13.58, 118.20], ["M9", 13.58, 124.20],
+  ["M9", 63.58, 112.20], ["M9", 63.58, 118.20], ["M9", 63.58, 124.20],
+  ["M9", 113.58, 112.20], ["M9", 113.58, 118.20], ["M9", 113.58, 124.20],
+  ["M9", 163.58, 112.20], ["M9", 163.58, 118.20], ["M9", 163.58, 124.20],
+  ["M9", 213.58, 112.20], ["M9", 213.58, 118.20], ["M9", 213.58, 124.20],
+  ["M9", 263.58, 112.20], ["M9", 263.58, 118.20], ["M9", 263.58, 124.20],
+  ["M9", 313.58, 112.20], ["M9", 313.58, 118.20], ["M9", 313.58, 124.20],
+  ["M9", 363.58, 112.20], ["M9", 363.58, 118.20], ["M9", 363.58, 124.20],
+  ["M9", 413.58, 112.20], ["M9", 413.58, 118.20], ["M9", 413.58, 124.20],
+  ["M9", 13.58, 162.20], ["M9", 13.58, 168.20], ["M9", 13.58, 174.20],
+  ["M9", 63.58, 162.20], ["M9", 63.58, 168.20], ["M9", 63.58, 174.20],
+  ["M9", 113.58, 162.20], ["M9", 113.58, 168.20], ["M9", 113.58, 174.20],
+  ["M9", 163.58, 162.20], ["M9", 163.58, 168.20], ["M9", 163.58, 174.20],
+  ["M9", 213.58, 162.20], ["M9", 213.58, 168.20], ["M9", 213.58, 174.20],
+  ["M9", 263.58, 162.20], ["M9", 263.58, 168.20], ["M9", 263.58, 174.20],
+  ["M9", 313.58, 162.20], ["M9", 313.58, 168.20], ["M9", 313.58, 174.20],
+  ["M9", 363.58, 162.20], ["M9", 363.58, 168.20], ["M9", 363.58, 174.20],
+  ["M9", 413.58, 162.20], ["M9", 413.58, 168.20], ["M9", 413.58, 174.20],
 ]
 
 [[allow]]

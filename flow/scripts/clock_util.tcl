@@ -62,4 +62,6 @@ proc buffer_loads {cell net_name iterms location} {
     -net_name clock_delay_net_$::clock_buffer_count
   return [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
 }
-set ::clock_buffer_count 0
+if {![info exists ::clock_buffer_count]} {
+  set ::clock_buffer_count 0
+}

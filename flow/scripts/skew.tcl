@@ -1,8 +1,8 @@
 # Scheduled clock offsets, applied after the tree is built and before timing
 # repair. A late offset puts delay buffers in front of the named registers'
-# clock pins, one leaf net at a time. An early offset moves their clock pins up
-# to the net ahead of their leaf buffer. Both are repeated until the measured
-# offset is as close to the schedule as one more step can bring it.
+# clock pins, one leaf net at a time. An early offset gives their clock pins a
+# branch of their own from the root of the tree. Both are repeated until the
+# measured offset is as close to the schedule as one more step can bring it.
 package require csv
 source $::env(PROJECT)/flow/scripts/clock_util.tcl
 source $::env(PROJECT)/flow/scripts/trace.tcl
@@ -84,8 +84,9 @@ proc measured_offset {pins base} {
 
 foreach entry $offsets {
   lassign $entry registers offset pins
+  set branched 0
   set measured [measured_offset $pins $base]
-  for {set stage 0} {$stage < 4 && abs($offset - $measured) >= 10} {incr stage} {
+  for {set stage 0} {$stage < 12 && abs($offset - $measured) >= 10} {incr stage} {
     set nets {}
     foreach iterm $pins {
       dict lappend nets [[$iterm getNet] getName] $iterm
@@ -111,23 +112,32 @@ foreach entry $offsets {
         $buffer swapMaster [$db findMaster $best_size]
       }
     } else {
-      # early: the pins move up to the net ahead of their leaf buffer
-      set moved 0
-      dict for {net_name group} $nets {
-        set driver [[$block findNet $net_name] getFirstOutput]
-        if {$driver eq "NULL" || ![trace::is_buffer [$driver getInst]]} {
-          continue
-        }
-        set upstream [[[$driver getInst] findITerm A] getNet]
-        foreach iterm $group {
-          $iterm disconnect
-          $iterm connect $upstream
-        }
-        incr moved
-      }
-      if {!$moved} {
+      # Early: the pins leave the tree for a branch of their own from its
+      # root, with a buffer halfway, and the late step above then delays the
+      # branch to the schedule. Moving them up the tree instead loaded its
+      # upper nets with the banks' pins and wires, which made the top's
+      # registers up to 657 ps late (run r12).
+      if {$branched} {
         break
       }
+      set net [[lindex $pins 0] getNet]
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![trace::is_buffer [$driver getInst]]} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      estimate_parasitics -placement
+      lassign [pins_centre $pins] pins_x pins_y
+      lassign [expr {$driver eq "NULL" ? [list $pins_x $pins_y] : [pins_centre [list $driver]]}] root_x root_y
+      buffer_loads BUFx12f_ASAP7_75t_SL [$net getName] $pins \
+        [list [expr {($pins_x + $root_x) / 2}] [expr {($pins_y + $root_y) / 2}]]
+      set branched 1
     }
     set measured [measured_offset $pins $base]
   }

@@ -38,11 +38,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # floorplan
-# The outline is fixed from the first synthesis. Across: four partitions of
-# 93.5 um, four 10 um channels and a 104 um central block for the two pairs of
-# staging banks, with 1.08 um margins. Up: 2.5 times less.
-export DIE_AREA = 0 0 520 208
-export CORE_AREA = 1.08 1.08 518.92 206.92
+# Across: four partitions of 80.08 um, four 10 um channels, a 103.5 um
+# central block for the two pairs of staging banks and 1.08 um margins. Up:
+# 2.5 times less.
+export DIE_AREA = 0 0 466 186.4
+export CORE_AREA = 1.08 1.08 464.92 185.32
 export PLACE_SITE = asap7sc7p5t
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -20,6 +20,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Extracted wires were slower than the global-route estimate and left 39
+# pins up to 43% over the slew limit (run r10), so the repairs after the
+# tree and after global routing keep 40% in hand.
+export SLEW_MARGIN = 40
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
 
 # views
