@@ -31,9 +31,9 @@ Hand-off views
    * - SPEF
      - one (the kit has one set of extraction rules)
      - one
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - SDC, stand-alone
+     - ``func`` and ``shift``, each at SS, TT and FF
+     - ``func`` and ``shift``, each at SS, TT and FF
    * - skew schedule
      - ``te_top_skew.csv``: each offset with its registers, path and reason
      - ``te_part_skew.csv``, the same
@@ -42,11 +42,15 @@ All views are built by the project's Makefile from a clean checkout, and
 ``make handoff`` collects them under ``build/handoff``, a folder per level.
 The sign-off status of the views is given in the README.
 
-The constraints count port budgets from the mean clock arrival at the
-registers. They source ``/opt/signoff/sdc.tcl`` for its ``at_mean_arrival``
-procedure, which the cluster's own timing flow must provide or replace by
-the measured latency. The Liberty views were written without port drivers
-and derates, which the cluster applies once around the block.
+The project's constraints count port budgets from the mean clock arrival at
+the registers, which they measure on the built tree. The hand-off
+constraints stand alone: one file for each level, mode and corner, in which
+each such budget is a plain number, the budget plus the latency measured on
+the routed tree at that corner, and whose first line names the run, the
+reference register and the latency of each clock. ``make handoff`` checks
+each file against the project's constraints, port by port, within 1 ps. The
+Liberty views were written without port drivers and derates, which the
+cluster applies once around the block.
 
 The Liberty model of ``te_top`` is a timing model of the whole block. For a
 flat run, read the netlists of both levels and annotate each partition
@@ -55,14 +59,15 @@ instance with the partition's SPEF.
 Outline and pins
 ----------------
 
-The outline is a 2.5:1 rectangle, planned at 430 x 172 um and built at
-520 x 208 um (see *Tuxford-TE design*, Top floorplan). The LEF abstract
+The outline is a 2.5:1 rectangle of 466 x 186.4 um, derived from the row of
+partitions as built (see *Tuxford-TE design*, Top floorplan); each partition
+is 80.08 x 138.24 um. The LEF abstract
 gives the final outline. The partitions sit in a row along the south edge, in
 the order 0, 1, top logic, 2, 3 from west to east, and the retire ports of
 hart N lie under partition N.
 
-A 20 x 20 um keep-out at the north-east corner is left for the cluster's
-process and thermal monitor. The block places no cells there and routes
+A 20 x 20 um keep-out at the north-east corner (x from 446 to 466 um, y from
+166.4 to 186.4 um) is left for the cluster's process and thermal monitor. The block places no cells there and routes
 nothing on M1 to M4, and no pin lies within it.
 
 The block routes signals on M1 to M7 (the partitions on M1 to M5) and its

@@ -474,8 +474,12 @@ chain steps between leaves about 150 times rather than at most of its
 flops.
 The schedule is kept in ``constraints/te_part_skew.csv`` and
 ``constraints/te_top_skew.csv``, which are also hand-off views. Each late
-offset is placed by measuring buffer sizes in front of the named pins, each
-early one by moving the pins up the tree.
+offset is placed by measuring buffer sizes in front of the named pins. An
+early one takes the pins off the tree onto a branch of their own from its
+root, with a buffer halfway, which the late step then delays to the offset.
+Moving them up the tree instead loaded its upper nets: with the staging
+banks on one of them, the top's registers spread from 358 to 657 ps (run
+r12).
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +525,18 @@ on that port for a launch up to 110 ps ahead of its registers' mean arrival,
 the tree plus 23 ps for the top's trunk and the spread of the tree, and the
 hold buffers stand inside the partition next to the FIFO. The 150 ps held
 before cost 4 ps of setup at SS on six retire paths (run r09).
+
+In shift mode every clock pin takes ``scan_clk`` through the test clock
+muxes, and the scan ports are timed against the mean arrival at the top's
+registers, about 0.9 ns after the ``scan_clk`` edge at SS. A hart chain's
+last flop is clocked about 0.4 ns earlier, through the hart clock's mux and
+the partition's short hart tree, so its ``scan_out`` misses hold at the
+port. The top's flow repairs hold in shift mode after the tree, against the
+shift constraints, but the functional setup repair after global routing
+takes part of those buffers out again (run r12), and the port's functional
+budget leaves no delay that meets both modes at SS and FF (run r14). A
+lockup latch at the top, clocked by the top's own tree, ahead of each hart
+chain's ``scan_out`` is the remaining change.
 
 Crossings
 ~~~~~~~~~

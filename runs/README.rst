@@ -4,8 +4,8 @@ Runs
 Each row is one run of the project's flow or checks. Timing is read at the
 stage reached, at SS for setup and FF for hold, with 5% OCV, the 10% derate on
 the typical-only SRAM views and placement parasitics, so every figure here
-before routing is an estimate. Overflow and DRC counts need global and
-detailed routing, which no run has reached yet. Cell area excludes macros and
+before routing is an estimate. Overflow and DRC counts are read from global
+and detailed routing. Cell area excludes macros and
 taps. The record of each run that decided something is in the file named in
 the last column.
 
@@ -166,3 +166,47 @@ the last column.
      - 0 (router), drc pass
      - 2,754
      - r10_top_signoff.rst
+   * - r11
+     - 12f3415 less two lines
+     - ``te_part``
+     - GDS, sign-off without the bench
+     - -6.6
+     - -69.4
+     - met
+     - 0
+     - 0 (router), drc pass
+     - 4,684
+     - r11_partition_register_tree.rst
+   * - r12
+     - 8eda0c6 RTL, 12f3415 flow less two scripts
+     - ``te_top``
+     - GDS, full sign-off
+     - +1.5
+     - 0
+     - -135.0 (shift, SS)
+     - 0
+     - 0 (router), drc pass
+     - 2,793
+     - r12_top_outline.rst
+   * - r13
+     - 12f3415
+     - ``te_part``
+     - GDS, full sign-off
+     - +0.9
+     - 0
+     - met
+     - 0
+     - 0 (router), drc pass
+     - 4,664
+     - r13_partition_signoff.rst
+   * - r14
+     - 12f3415
+     - ``te_top``
+     - global routing, stopped
+     - -395.3 (repair's start)
+     -
+     - +15.0 after the tree
+     - not read
+     - not run
+     -
+     - r12_top_outline.rst

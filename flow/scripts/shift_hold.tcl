@@ -11,24 +11,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 report_worst_slack -min
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# The setup repair after global routing times function only, where these
-# buffers are slack, and took some of them out again: the top's scan_out[0]
-# went from +15 ps here to -135 ps at sign-off (run r12). They are kept.
-set kept 0
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr kept
-  }
-}
-puts "shift_hold: $kept buffers kept from later repair"
 detailed_placement
 check_placement -verbose
 report_worst_slack -min
