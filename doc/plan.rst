@@ -826,6 +826,25 @@ resets. The other runs drive the cases listed in *Tuxford-TE
 design review*, including each reset alone in mid-traffic and an access in the
 first cycle after each reset ends.
 
+At the top, the bench catches 26 of 30 drawn mutants, the bar, and 20 of 20
+in control logic (commit 8eda0c6). The four that survive, and why:
+
+* The funnel's flush flag held set. The ports' traces (AW, W, B and the
+  debug link, cycle by cycle) of all twelve runs and of about 300 further
+  flush cases (idle, back to back, under back-pressure, with disable, mask
+  changes, resets and AXI errors during a flush) are the same as the
+  design's, so no test of the ports has been found that sees it.
+* The jump target cache's valid bits not cleared by a SYNC. A run caught it
+  by chance before the bench's random generators were separated; no
+  directed case of a cache hit across a SYNC exists yet, which is a known
+  weakness of the bench.
+* A register file's write clock and a staging bank's clock inverted. Every
+  macro input changes only after a rising edge, all input budgets end before
+  the falling edge, and no bank is read in two cycles running, so an inverted
+  clock samples the same values half a cycle early and every read and write
+  keeps its order. No zero-delay run can see these two; timing analysis of
+  the macro clock pins does.
+
 The project's scripts cover the rest: a scan shift simulation through
 all chains, a four-state simulation in which no control output is unknown
 after reset, flat timing across the hierarchy, and the targets below that

@@ -46,6 +46,12 @@ Changes and what they did
 Sign-off
 --------
 
+The sign-off below was run first with the top's GDS as merged at the end of
+the run, with r11's partition inside. The recorded run (``--record``) came
+after r13 had replaced r11 in the build folder: the top's GDS was merged
+again with r13's partition, whose abstract is the same file, since the
+layout check compares the partition's cell with its own library.
+
 ::
 
     SIGNOFF FAIL te_top (not signed off): 23 passed; failed: macros, ir,
@@ -92,9 +98,22 @@ Sign-off
      - 100
 
 The drop check did not run to a figure: the bump rows at y = 25 to 175 um
-reached y = 181 um, past the VSS straps' end at 180.9 um. The rows are now
-centred on the die (18.2 to 168.2 um). The record check fails until the
-figures are recorded with ``--record``.
+reached y = 181 um, past the VSS straps' end at 180.9 um. The rows were
+centred on the die (18.2 to 168.2 um), the top's GDS merged again with r13's
+partition, and sign-off run once more with ``--record``:
+
+::
+
+    SIGNOFF OPEN te_top (not signed off): 25 passed; open: ir, slack, electrical, levels
+    fail drop/VDD: 7.9665 % (at most 2.5), 50.2 mV at u_part0 (39.795, 77.76)
+    fail drop/VSS: 8.2932 % (at most 2.5), 52.2 mV at u_part3 (422.787, 77.76)
+    N/A   record       23 figures were written to runs/signoff.csv
+
+Slack, electrical and levels read as in the first run. The drop is worst at
+the partitions' supply pins, but standard cells in the channels at y = 77 um
+already read 4.9%, so it forms in the top's own grid. Run r10 read 1.23% on
+the old outline with the same grid script; the cause on the new outline was
+not found in this run.
 
 The project's checks
 --------------------

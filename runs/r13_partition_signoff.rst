@@ -89,3 +89,10 @@ The project's checks
 
 The check of the clock through both levels and flat timing, with the top of
 r12, are in r12's record.
+
+The stand-alone hand-off constraints were written for this partition in
+``func`` mode at SS and checked against the project's constraints: 379
+ports in 740 port, check and group entries, worst difference 0.00 ps, with
+``enc_clk`` taken at 273.2 ps late and 231.8 ps early and ``hart_clk`` at
+179.5 ps and 148.6 ps. The other eleven files of ``make handoff`` were not
+written in this run.

@@ -23,23 +23,25 @@ te_part,synth_cells,26224
 te_part,timed_endpoints,31278
 te_part,wire_length_um,194904
 te_top,bench_axi_beat_pct,100
-te_top,bench_axi_beats_per_cycle,1
-te_top,bench_cycles,8363
-te_top,bench_flits_per_cycle,0.393
-te_top,bench_packets_per_group,0.109
+te_top,bench_axi_beats_per_cycle,0.999
+te_top,bench_cycles,8385
+te_top,bench_flits_per_cycle,0.432
+te_top,bench_packets_per_group,0.099
 te_top,bench_peak_dropped_groups,0
 te_top,bench_peak_groups_per_us,3600
 te_top,bench_retire_groups_per_us,3000
-te_top,cell_area_um2,2754.25
-te_top,core_area_um2,106533
-te_top,die_area_um2,108160
+te_top,bench_sustained_beat_pct,100
+te_top,bench_sustained_offered_flits_per_cycle,2.507
+te_top,cell_area_um2,2792.96
+te_top,core_area_um2,85405.2
+te_top,die_area_um2,86862.4
 te_top,excepted_endpoints,20
 te_top,exceptions,9
-te_top,hold_slack_ns,-0.200832
+te_top,hold_slack_ns,-0.134405
 te_top,max_delays_ns,1.111
 te_top,period_ns,1.111
-te_top,power_mw,38.0591
-te_top,setup_slack_ns,0.096515
-te_top,synth_cells,16614
-te_top,timed_endpoints,18699
-te_top,wire_length_um,306118
+te_top,power_mw,232.289
+te_top,setup_slack_ns,0.002219
+te_top,synth_cells,16638
+te_top,timed_endpoints,18679
+te_top,wire_length_um,266182

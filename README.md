@@ -31,14 +31,16 @@ top sustains 100% (``bench_sustained_beat_pct``), and a six-beat burst phase
 of the same run holds 99.97%. The change and its review are in
 *Tuxford-TE design review*, items 16 to 19.
 
-`te_part` (run r13) passes every check of `signoff` but its clock slew: two
-clock pins read 120.5 ps against 60 ps at TT. `te_top` (run r12) passes 23
-checks; its shift-mode scan outputs miss hold, two clock-net pins miss the
-slew limit, its levels check follows the partition, and its drop check did
-not run to a figure (a bump point lay past the end of a strap). The
-project's clock check and flat timing fail at the top on the same causes.
+`te_part` (run r13) is `SIGNOFF OPEN`: it passes every check of `signoff`
+but its clock slew, where two clock pins read 120.5 ps against 60 ps at TT.
+`te_top` (run r12) is `SIGNOFF OPEN` with 25 checks passed: its shift-mode
+scan outputs miss hold, two clock-net pins miss the slew limit, its static
+drop reads 8.3% against 2.5%, and its levels check follows the partition.
+The project's clock check and flat timing fail at the top on the clock
+causes (the staging banks' early clock loaded the top's register tree).
+Parts of the fixes are in the flow already and not yet through a full run.
 Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause, and the run records give the fix for each. `make signoff` has not yet
+cause, and the run records give the fix where it was found. `make signoff` has not yet
 been run from a clean checkout: r11 to r13 were built stage by stage in one
 build folder, and the records say which stages were kept. CI (`make ci`)
 passed from a clean clone of commit 12f3415 with an empty home, 7 of 7 steps
@@ -60,7 +62,7 @@ in 21 minutes.
 | SLVT share | <= 32% of cells | 9.75% (`te_part`), 12.29% (`te_top`) | r13, r12 |
 | die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r13, r12 |
 | top channels | <= 12 um | 10.0 to 10.2 um | r12 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.31% VDD, 0.30% VSS in the partition; not measured at the top (bump point off the straps) | r13, r12 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.31% VDD, 0.30% VSS in the partition; 7.97% VDD, 8.29% VSS at the top (miss, r10 read 1.23% on the old outline) | r13, r12 |
 | scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r13, r12 |
 | no control output unknown after reset | none | none at either level | RTL at 8eda0c6 |
 | sustained W beats, sink always ready | >= 95% | 100% | r12 |
