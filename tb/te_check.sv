@@ -251,6 +251,86 @@ package te_check;
     endfunction
   endclass
 
+  // packets that a directed sequence must produce
+  typedef struct {
+    bit [2:0] kind;
+    bit [1:0] info;
+    int       hits;
+    haddr_t   address;
+    bit [6:0] reasons;
+    bit [2:0] enables;
+    string    note;
+  } expected_t;
+
+  function automatic expected_t expect_packet(bit [2:0] kind, bit [1:0] info, int hits, haddr_t address, string note);
+    expected_t e;
+    e.kind = kind;
+    e.info = info;
+    e.hits = hits;
+    e.address = address;
+    e.reasons = 0;
+    e.enables = 0;
+    e.note = note;
+    return e;
+  endfunction
+
+  function automatic string expected_text(expected_t e);
+    if (e.kind == SYNC)
+      return $sformatf("SYNC at %h with reasons %s and enables %b", e.address, reason_names(e.reasons), e.enables);
+    return $sformatf("%s info=%0d hits=%0d resuming at %h", type_name(e.kind), e.info, e.hits, e.address);
+  endfunction
+
+  // The sequence starts at the first SYNC on its first address. Each later packet is decoded from the
+  // previous resume address, so a lost or extra packet shows at the first place where the two differ.
+  function automatic int check_sequence(te_record record, int hart, expected_t expected [$], string what);
+    int start = -1;
+    int n;
+    haddr_t last = 0;
+    foreach (record.packets[hart][k])
+      if (record.packets[hart][k].kind == STORED_PACKET && header_type(record.packets[hart][k].packet.header) == SYNC &&
+          record.packets[hart][k].packet.flit1[46:0] == expected[0].address) begin
+        start = k;
+        break;
+      end
+    if (start < 0) begin
+      fail($sformatf("hart %0d, %s: no SYNC at %h opens the sequence", hart, what, expected[0].address));
+      return 0;
+    end
+    n = start;
+    foreach (expected[k]) begin
+      stored_t s;
+      bit [63:0] header;
+      haddr_t address;
+      bit same;
+      if (n >= record.packets[hart].size() || record.packets[hart][n].kind != STORED_PACKET) begin
+        fail($sformatf("hart %0d, %s: the stream ends before %s (%s)", hart, what, expected_text(expected[k]), expected[k].note));
+        return k;
+      end
+      s = record.packets[hart][n];
+      header = s.packet.header;
+      if (header_type(header) == SYNC)
+        address = s.packet.flit1[46:0];
+      else if (s.packet.two_flits)
+        address = last + s.packet.flit1[46:0];
+      else
+        address = last + {{15{header[31]}}, header[31:0]};
+      same = header_type(header) == expected[k].kind && address == expected[k].address &&
+             (expected[k].hits < 0 || header_hits(header) == expected[k].hits);
+      if (expected[k].kind == SYNC)
+        same = same && (sync_reasons(header) & expected[k].reasons) == expected[k].reasons && sync_enables(header) == expected[k].enables;
+      else
+        same = same && header_info(header) == expected[k].info;
+      if (!same) begin
+        fail($sformatf("hart %0d, %s: %s must give %s, seen %s resuming at %h", hart, what, expected[k].note, expected_text(expected[k]),
+                       packet_text(s.packet), address));
+        return k;
+      end
+      last = address;
+      n++;
+    end
+    return expected.size();
+  endfunction
+
   // per-hart alignment with the model
   class te_hart_check;
     te_record      record;

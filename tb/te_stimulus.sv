@@ -814,6 +814,17 @@ package te_stimulus;
       end
     endfunction
 
+    // one indirect jump or call per group, and a trap return to the next one
+    function void jump_round(ref group_t out [$], input haddr_t jumps [$], haddr_t targets [$], int order [$], haddr_t leave);
+      foreach (order[k]) begin
+        int j = order[k];
+        b.start(jumps[j], 2'd3);
+        b.add(j % 2 == 0 ? K_IJUMP : K_ICALL, 1, 1, targets[j]);
+        b.add(K_XRET, 1, 1, k + 1 < order.size() ? jumps[order[k + 1]] : leave);
+        out.push_back(b.finish());
+      end
+    endfunction
+
     // calls past the stack depth
     function void deep_calls(ref group_t out [$], input haddr_t base, int depth);
       haddr_t callee = base + 47'h10000;

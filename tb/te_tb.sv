@@ -1876,7 +1876,92 @@ module te_tb;
     for (int h = 0; h < 4; h++)
       scripts.carries(source[h].scripted, 5, 47);
     run_scripts(4'b1111, 85);
+
+    jump_cache_case();
     finish_run();
+    for (int h = 0; h < 4; h++) begin
+      int matched = check_sequence(record, h, cache_expect[h], "jump target cache");
+      if (matched == cache_expect[h].size())
+        $display("hart %0d jump target cache: %0d packets as expected, %0d misses and %0d hits in %0d groups",
+                 h, matched, cache_misses, cache_hits, cache_groups);
+    end
+  endtask
+
+  // jump target cache across groups and requested SYNCs
+  localparam int CACHE_JUMPS = 6;
+  localparam int CACHE_ROUNDS = 5;
+  localparam int CACHE_SYNC_ROUND = 3;
+
+  int        cache_order [CACHE_ROUNDS][CACHE_JUMPS] = '{'{0, 1, 2, 3, 4, 5}, '{3, 0, 5, 1, 4, 2}, '{5, 4, 3, 2, 1, 0},
+                                                      '{2, 5, 1, 4, 0, 3}, '{4, 2, 0, 5, 3, 1}};
+  bit        cache_round_hits [CACHE_ROUNDS] = '{0, 1, 1, 0, 1};
+  expected_t cache_expect [4][$];
+  int        cache_misses;
+  int        cache_hits;
+  int        cache_groups;
+
+  task automatic jump_cache_case();
+    cache_misses = 0;
+    cache_hits = 0;
+    cache_groups = 0;
+
+    // One hart runs at a time, with every other hart cycle idle on average. A miss makes two packets, so back-to-back groups
+    // would fill the retire FIFO and the SYNC that reports the overflow would clear the cache.
+    for (int h = 0; h < 4; h++) begin
+      haddr_t base = 47'h0000_0b00_0000 + haddr_t'(h) * 47'h0010_0000;
+      haddr_t leave = base + 47'h0002_0000;
+      haddr_t jumps [$];
+      haddr_t targets [$];
+      bit entry_used [64] = '{default: 0};
+      cache_expect[h].delete();
+
+      // distinct entries and tags, one target two flits away
+      for (int j = 0; j < CACHE_JUMPS; j++) begin
+        haddr_t jump = base + haddr_t'(j) * 47'h1010;
+        jumps.push_back(jump);
+        targets.push_back(j == CACHE_JUMPS - 1 ? jump + (47'd1 << 36) : jump + 47'h4000 + haddr_t'(6 * j));
+        if (entry_used[jtc_index(jump)])
+          abort($sformatf("jump target cache case: jumps at %h share entry %0d", jump, jtc_index(jump)));
+        entry_used[jtc_index(jump)] = 1;
+      end
+
+      for (int r = 0; r < CACHE_ROUNDS; r++) begin
+        bit hit = cache_round_hits[r];
+        int order [$];
+        haddr_t after = r + 1 < CACHE_ROUNDS ? jumps[cache_order[r + 1][0]] : leave;
+        foreach (cache_order[r][k])
+          order.push_back(cache_order[r][k]);
+
+        if (r == 0 || r == CACHE_SYNC_ROUND) begin
+          expected_t sync = expect_packet(SYNC, 0, r == 0 ? -1 : 0, jumps[order[0]], $sformatf("the requested SYNC before round %0d", r));
+          sync.reasons = 7'b1 << R_REQUEST;
+          sync.enables = enables_of(m_trace_ctrl);
+          cache_expect[h].push_back(sync);
+          if (r != 0)
+            run_scripts(4'b0001 << h, 50);
+          reg_write(REG_COMMAND, 32'h2);
+        end
+        scripts.jump_round(source[h].scripted, jumps, targets, order, after);
+
+        // expected packets
+        foreach (order[k]) begin
+          int j = order[k];
+          haddr_t resume = k + 1 < order.size() ? jumps[order[k + 1]] : after;
+          string note = $sformatf("round %0d, the %s at %h (entry %0d)", r, j % 2 == 0 ? "jump" : "call", jumps[j], jtc_index(jumps[j]));
+          if (!hit)
+            cache_expect[h].push_back(expect_packet(TARGET, TARGET_CACHE, 0, targets[j], {note, " misses"}));
+          cache_expect[h].push_back(expect_packet(TARGET, TARGET_XRET, hit ? 1 : 0, resume, {note, hit ? " hits" : " misses"}));
+          if (h == 0) begin
+            cache_groups++;
+            if (hit)
+              cache_hits++;
+            else
+              cache_misses++;
+          end
+        end
+      end
+      run_scripts(4'b0001 << h, 50);
+    end
   endtask
 
   // long predicted loops, deep calls, shifting group boundaries
