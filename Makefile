@@ -82,7 +82,7 @@ STAMP_top-synth = $(RTL) flow/te_top/config.mk
 STAMP_top-floorplan = $(TOP_SDC) flow/te_top/config.mk flow/te_top/floorplan.tcl $(TOP_PART_VIEWS)/te_part.lef \
   flow/te_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/trace.tcl
 STAMP_top-pins = $(TOP_SDC) flow/te_top/config.mk flow/te_top/pins.tcl
-STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/scripts/scan_stitch.tcl \
+STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/te_top/place_post.tcl flow/te_top/lockup.tcl flow/scripts/scan_stitch.tcl \
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \

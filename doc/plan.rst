@@ -463,7 +463,13 @@ builder names the clock-gate tree's leaves after the root as well, and a
 register file on one of those was clocked about 150 ps ahead of the
 registers (run r10). Each macro takes a buffer of its own at its clock pins,
 because a leaf that also carried two register files and the wire to them
-read 147 ps of slew at its own registers. A register that the builder hangs
+read 147 ps of slew at its own registers. That buffer hangs on the net that
+drives the leaf's buffer, beside it, so that the macro is clocked with the
+leaf's registers. Hung on the leaf itself, the macros came about 50 ps late,
+and in run r13 two counter banks' read clocks ended on the leaf, whose
+registers then read 120.5 ps of clock slew at TT against 60 ps. After the
+tree, the worst clock pin of the partition read 44 ps at SS with placement
+parasitics, against 136 ps before. A register that the builder hangs
 on a leaf more than 80 um away gets a buffer halfway along the wire, which
 mends the 100.6 ps of clock slew that two of the top's north strip port
 registers read (run r10).
@@ -530,13 +536,24 @@ In shift mode every clock pin takes ``scan_clk`` through the test clock
 muxes, and the scan ports are timed against the mean arrival at the top's
 registers, about 0.9 ns after the ``scan_clk`` edge at SS. A hart chain's
 last flop is clocked about 0.4 ns earlier, through the hart clock's mux and
-the partition's short hart tree, so its ``scan_out`` misses hold at the
-port. The top's flow repairs hold in shift mode after the tree, against the
-shift constraints, but the functional setup repair after global routing
-takes part of those buffers out again (run r12), and the port's functional
-budget leaves no delay that meets both modes at SS and FF (run r14). A
-lockup latch at the top, clocked by the top's own tree, ahead of each hart
-chain's ``scan_out`` is the remaining change.
+the partition's short hart tree, so its ``scan_out`` missed hold at the port
+by 135 ps (run r12). Hold buffers cannot serve both modes there: the
+functional setup repair after global routing takes them out again, and kept,
+they break the port's functional budget at SS (run r14). Each hart chain
+therefore ends in a lockup latch at the top (``u_partN_scan_lockup``, a
+DLLx1 open while its clock is low), placed at the partition's ``scan_out[0]``
+pin and clocked from the net that feeds the partition's ``hart_clk`` pin. The
+latch passes the chain's last bit at the falling edge, so the port changes
+half a cycle after the rising edge in both modes. In functional mode the
+port's 450 ps budget then leaves about 0.2 ns of a 1.333 ns hart cycle, and
+the latch closes at the rising edge, before the partition's flop launches
+through its tree. The flow inserts the latches after global placement, with
+the chains of the top.
+
+The top's flow also repairs hold in shift mode after the tree, against the
+shift constraints that sign-off reads, and marks those buffers so that the
+functional repair after global routing keeps them. Without that, three
+inputs missed shift-mode hold at FF by 5.5 ps (run r12).
 
 Crossings
 ~~~~~~~~~
@@ -736,8 +753,10 @@ Test
 
 Every functional flop is a scan flop, apart from the reset synchronizer flops,
 which have an asynchronous reset and are bypassed by ``test_mode``. There are
-18 scan chains, and no chain crosses a clock tree, so none needs a lockup
-latch.
+18 scan chains, and no chain crosses a clock tree. Each hart chain ends in a
+lockup latch at the top (see *Port budgets*), which keeps the chain's length
+in shift cycles, because the latch is open in the low half of the cycle in
+which the tester samples ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -835,9 +854,14 @@ in control logic (commit 8eda0c6). The four that survive, and why:
   changes, resets and AXI errors during a flush) are the same as the
   design's, so no test of the ports has been found that sees it.
 * The jump target cache's valid bits not cleared by a SYNC. A run caught it
-  by chance before the bench's random generators were separated; no
-  directed case of a cache hit across a SYNC exists yet, which is a known
-  weakness of the bench.
+  by chance before the bench's random generators were separated. The
+  predictor run has since gained a directed case on every hart: six indirect
+  jumps and calls on six cache entries, missed after a requested SYNC, hit in
+  two later rounds in other orders, missed again after a second SYNC and hit
+  once more, checked packet by packet with their hit counts. The case fails
+  on a copy of the cache whose valid bits are lost when another entry is
+  written and on one whose valid bits survive a SYNC. The mutant count above
+  predates the case.
 * A register file's write clock and a staging bank's clock inverted. Every
   macro input changes only after a rising edge, all input budgets end before
   the falling edge, and no bank is read in two cycles running, so an inverted

@@ -9,12 +9,15 @@ set macro_joins [dict create]
 # alone, and its leaves are the nets that reach flip-flops' clock pins. The
 # leaves are found by what they drive, because the builder also names the
 # clock-gate tree's leaves after the root, and a macro on one of those was
-# clocked 150 ps ahead of the registers (run r10). Each macro joins the leaf
-# whose driver is nearest through a buffer of its own at its clock pins,
-# since a leaf that also carried the macros' pins and the wire to them read
-# 147 ps of slew at its registers. The buffer is the strongest one, because a
-# BUFx4 took 120 ps at SS to drive a register file's 25 fF of clock pins and
-# cost 7 ps of setup on the write data (run r11).
+# clocked 150 ps ahead of the registers (run r10). Each macro joins the net
+# that drives the nearest leaf's buffer, through a buffer of its own at its
+# clock pins, so that its buffer stands beside the leaf's and the macro is
+# clocked with the leaf's registers. Joined to the leaf itself, the macros
+# came about 50 ps late, and two counter banks' read clocks ended on the
+# leaf, whose registers read 120.5 ps of clock slew (run r13). The buffer is
+# the strongest one, because a BUFx4 took 120 ps at SS to drive a register
+# file's 25 fF of clock pins and cost 7 ps of setup on the write data (run
+# r11).
 proc box_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -82,6 +85,7 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     error "no register leaf of the $root_name tree for $inst_name/$pin_name"
   }
+  set best [[[[$best getFirstOutput] getInst] findITerm A] getNet]
   $iterm connect $best
   dict lappend macro_joins [list $inst_name [$best getName]] $iterm
   puts "clock_post: $inst_name/$pin_name on [$best getName]"

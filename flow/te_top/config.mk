@@ -56,7 +56,7 @@ export PDN_TCL = $(PROJECT)/flow/te_top/pdn.tcl
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/te_top/pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/te_top/place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/scripts/connect_supplies.tcl
 export SCAN_CHAINS = enc_clk=16,17
 export PLACE_DENSITY = 0.60
