@@ -37,7 +37,7 @@ TOP_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/finish.mk WORK_HOME=$(
   top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-final top-abstract top-report handoff flow-check check-floorplan \
   check-floorplan-top check-pins-top check-floorplan-bad check-floorplan-top-bad \
   check-floorplan-top-outline-bad check-floorplan-top-keepout-bad check-pins-top-early \
-  bench early ci signoff signoff-part signoff-top clean FORCE
+  bench early ci ci-flow signoff signoff-part signoff-top clean FORCE
 
 all: part top
 
@@ -86,7 +86,7 @@ STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/te_top/place_post.tcl fl
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
-  $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl
+  $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl flow/te_top/scan_clock.tcl
 STAMP_top-grt = flow/te_top/finish.mk
 STAMP_top-route = flow/te_top/finish.mk
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
@@ -318,14 +318,28 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := bench part-place flow-check early check-floorplan check-floorplan-bad check-pins-top-early
+# The bench runs beside the partition's placement and the floorplan checks.
+# The early sign-off waits for both, because signoff empties its own folder
+# at every run.
+CI_FLOW_STEPS := part-place flow-check check-floorplan check-floorplan-bad check-pins-top-early
 
 # CI places the top's pins against the placed partition's views.
 check-pins-top-early: $(PART_PLACED_VIEWS)/te_part_slow.lib
 	$(MAKE) --no-print-directory check-pins-top TOP_PART_VIEWS=$(PART_PLACED_VIEWS)
 
+ci-flow:
+	$(call run_steps,$(CI_FLOW_STEPS))
 ci:
-	$(call run_steps,$(CI_STEPS))
+	@mkdir -p build
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory bench > build/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$bench; bench_status=$$?; cat build/ci_bench.log; \
+	echo "ci: bench $$(test $$bench_status -eq 0 && echo passed || echo FAILED) beside the flow steps"; \
+	$(MAKE) --no-print-directory early; early=$$?; \
+	echo "ci: early $$(test $$early -eq 0 && echo passed || echo FAILED)"; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	test $$flow -eq 0 -a $$bench_status -eq 0 -a $$early -eq 0
 
 # Sign-off rebuilds both levels to GDS and their views, runs the command at
 # each level and then the project's own checks.

@@ -144,3 +144,5 @@ dict for {inst_name arrival} [partition_arrivals $partition_pins $part_latency] 
   puts [format "trunk: %s registers at %.1f ps (pin %.1f ps, partition %.1f ps)" $inst_name $arrival \
     [expr {$arrival - $part_latency}] $part_latency]
 }
+
+source $::env(PROJECT)/flow/te_top/scan_clock.tcl
