@@ -9,19 +9,19 @@ te_part,bench_peak_groups_per_us,3600
 te_part,bench_retire_groups_per_us,3000
 te_part,bench_sustained_beat_pct,100
 te_part,bench_sustained_offered_flits_per_cycle,2.507
-te_part,cell_area_um2,4663.5
+te_part,cell_area_um2,4608.46
 te_part,core_area_um2,10603.6
 te_part,die_area_um2,11070.5
 te_part,excepted_endpoints,800
 te_part,exceptions,10
-te_part,hold_slack_ns,0.001053
+te_part,hold_slack_ns,0.006208
 te_part,max_delays_ns,1.111
 te_part,period_ns,1.111
-te_part,power_mw,48.5708
-te_part,setup_slack_ns,0.000928
+te_part,power_mw,48.5585
+te_part,setup_slack_ns,0.009706
 te_part,synth_cells,26224
 te_part,timed_endpoints,31278
-te_part,wire_length_um,194904
+te_part,wire_length_um,192140
 te_top,bench_axi_beat_pct,100
 te_top,bench_axi_beats_per_cycle,0.999
 te_top,bench_cycles,8385
