@@ -9,6 +9,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "te_part"} {
@@ -25,19 +26,36 @@ foreach inst $partitions {
   }
 
   set latch [odb::dbInst_create $block $latch_master ${name}_scan_lockup]
+  set placed {}
   set chain_net [odb::dbNet_create $block ${name}_scan_lockup_d]
   $chain_out disconnect
   $chain_out connect $chain_net
   [$latch findITerm D] connect $chain_net
   [$latch findITerm Q] connect $net
-  [$latch findITerm CLK] connect $clock
+  # In shift mode the latch is a port register of scan_clk, and straight
+  # off the hart clock's mux it was clocked 575 ps ahead of the top's
+  # registers, against 500 ps allowed (run r16). Three delay cells put it
+  # about 330 ps later at SS. In functional mode the latch is the only
+  # register of its hart clock at the top, so its port budget moves with it.
+  set previous $clock
+  for {set stage 0} {$stage < 3} {incr stage} {
+    set delay [odb::dbInst_create $block $delay_master ${name}_scan_lockup_delay_$stage]
+    set delayed [odb::dbNet_create $block ${name}_scan_lockup_clock_$stage]
+    [$delay findITerm A] connect $previous
+    [$delay findITerm Y] connect $delayed
+    lappend placed $delay
+    set previous $delayed
+  }
+  [$latch findITerm CLK] connect $previous
 
   set box [$chain_out getBBox]
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$latch_master getWidth], [$box xMin]))}]
   set y [expr {max([$core yMin], [$box yMin] - 2 * [$latch_master getHeight])}]
-  $latch setLocation $x $y
-  $latch setPlacementStatus PLACED
+  foreach cell [list $latch {*}$placed] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
   puts "lockup: [$latch getName] on [$clock getName]"
 }
 global_connect
