@@ -5,7 +5,8 @@ Tuxford-TE is delivered as one hard block, ``te_top``, for each four-hart
 cluster. It contains four placed copies of the hardened partition ``te_part``
 and the four staging SRAMs. The behaviour at the ports is defined in
 *Tuxford-TE interface*, and the floorplan and clocking in *Tuxford-TE
-design*.
+design*. Every figure below comes from run @RUN@ (commit @COMMIT@), built
+by ``make signoff`` from an empty build folder, unless another run is named.
 
 Hand-off views
 --------------
@@ -20,11 +21,11 @@ Hand-off views
      - with the partitions and macros merged
      - yes
    * - LEF abstract
-     - yes
-     - yes
+     - outline, pins by side, obstructions
+     - the same
    * - Liberty
-     - SS, TT and FF
-     - SS, TT and FF
+     - SS, TT and FF, each written in a session of its own
+     - the same
    * - netlist (Verilog)
      - yes
      - yes
@@ -33,52 +34,48 @@ Hand-off views
      - one
    * - SDC, stand-alone
      - ``func`` and ``shift``, each at SS, TT and FF
-     - ``func`` and ``shift``, each at SS, TT and FF
+     - the same
    * - skew schedule
-     - ``te_top_skew.csv``: each offset with its registers, path and reason
-     - ``te_part_skew.csv``, the same
+     - ``te_top_skew.csv``
+     - ``te_part_skew.csv``
 
-All views are built by the project's Makefile from a clean checkout, and
-``make handoff`` collects them under ``build/handoff``, a folder per level.
-The sign-off status of the views is given in the README.
-
-The project's constraints count port budgets from the mean clock arrival at
-the registers, which they measure on the built tree. The hand-off
-constraints stand alone: one file for each level, mode and corner, in which
-each such budget is a plain number, the budget plus the latency measured on
-the routed tree at that corner, and whose first line names the run, the
-reference register and the latency of each clock. ``make handoff`` checks
-each file against the project's constraints, port by port, within 1 ps. The
-Liberty views were written without port drivers and derates, which the
+``make handoff`` collects the views under ``build/handoff``, a folder per
+level, from the databases that sign-off read. The Liberty views are written
+from the functional constraints without port drivers and derates, which the
 cluster applies once around the block.
 
-The Liberty model of ``te_top`` is a timing model of the whole block. For a
-flat run, read the netlists of both levels and annotate each partition
-instance with the partition's SPEF.
+The project's constraints count port budgets from the mean clock arrival at
+the registers, measured on the built tree. The hand-off constraints stand
+alone and source no file of the sign-off tool. Each budget there is a plain
+number, the budget plus the latency measured on the routed tree at that
+corner, and the first line of each file names the run, the reference
+register and the latency of each clock. ``make handoff`` checks each file
+against the project's constraints, port by port, within 1 ps.
 
 Outline and pins
 ----------------
 
-The outline is a 2.5:1 rectangle of 466 x 186.4 um, derived from the row of
-partitions as built (see *Tuxford-TE design*, Top floorplan); each partition
-is 80.08 x 138.24 um. The LEF abstract
-gives the final outline. The partitions sit in a row along the south edge, in
-the order 0, 1, top logic, 2, 3 from west to east, and the retire ports of
-hart N lie under partition N.
+The outline is a 2.5:1 rectangle of 466 x 186.4 um (86,862 um2), and each
+partition is 80.08 x 138.24 um (11,071 um2). The partitions sit in a row
+along the south edge, in the order 0, 1, top logic, 2, 3 from west to east,
+with channels of 10.0 to 10.2 um, and the retire ports of hart N lie under
+partition N.
 
 A 20 x 20 um keep-out at the north-east corner (x from 446 to 466 um, y from
-166.4 to 186.4 um) is left for the cluster's process and thermal monitor. The block places no cells there and routes
-nothing on M1 to M4, and no pin lies within it.
+166.4 to 186.4 um) is left for the cluster's process and thermal monitor.
+The block places no cells there, routes nothing on M1 to M4, and has no pin
+within it.
 
-The block routes signals on M1 to M7 (the partitions on M1 to M5) and its
-supply grid up to M9.
+The block routes signals on M1 to M7 (the partitions on M1 to M5). Its
+supply grid reaches M9.
 
 Ports
 -----
 
-Budgets are in the ``func`` mode unless stated, and count from the mean clock
-arrival at the registers. They assume a ``BUFx2_ASAP7_75t_R`` driver and a
-5 fF load on each port. Each port has a buffer of its own at the top.
+Budgets are given in the ``func`` mode unless stated, and count from the
+mean clock arrival at the block's registers. They assume a
+``BUFx2_ASAP7_75t_R`` driver and a 5 fF load on each port. Each port has a
+buffer of its own at the top.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +84,7 @@ arrival at the registers. They assume a ``BUFx2_ASAP7_75t_R`` driver and a
      - ports
      - edge
      - clock
-     - budget
+     - budget outside the block
    * - retire
      - ``hartN_retire_valid``, ``hartN_retire_data[179:0]``
      - south, under partition N
@@ -125,11 +122,14 @@ arrival at the registers. They assume a ``BUFx2_ASAP7_75t_R`` driver and a
      - ``scan_clk``
      - 3 ns both ways (``shift``)
 
-The AXI port carries 128-bit data, a 48-bit address and a 4-bit ID, with the
-signal list in *Tuxford-TE interface*, section "AXI4 write master".
+In the ``func`` mode the scan ports keep the partitions' own budgets less
+50 ps: 250 ps in and 450 ps out, on the hart clock for chain 4N and on
+``enc_clk`` for the others. The AXI port carries 128-bit data, a 48-bit
+address and a 4-bit ID, with the signal list in *Tuxford-TE interface*,
+section "AXI4 write master".
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -145,48 +145,116 @@ Clocks and resets
      - core clock / 4 of each hart
    * - ``scan_clk``
      - 100 MHz
-     - tester, shift mode only
+     - tester, test mode only
 
 Each hart clock must reach the block as the divided clock itself, or its
 phase, because the retire port is timed against it. The hart clocks are
-asynchronous to each other and to ``enc_clk``. The ``enc_clk`` insertion
-delay from the port to any flop or macro pin is at most 600 ps at SS, and the
-cluster tree is balanced against that figure.
+asynchronous to each other and to ``enc_clk``.
 
-Each domain has an active-low reset, asserted asynchronously and
-released through a synchronizer inside the block. The minimum pulse, the
-power-up sequence and what each reset does alone are given in *Tuxford-TE
-interface*, section "Clocks and resets". In short, ``hartN_rst_n`` closes
-hart N's stream and affects nothing else, and ``enc_rst_n`` returns the whole
-encoder, including the registers, to reset and abandons an AXI burst. The
-sink's AXI port should therefore share ``enc_rst_n``.
+The insertion delay from each clock port to the registers, as the hand-off
+constraints state it (the mean at the top's registers), and through both
+levels to the partitions' registers:
+
+@INSERTION@
+
+The specification limits the ``enc_clk`` insertion to 600 ps at SS from the
+port to any flop or macro pin, through both levels, and the cluster's tree
+is balanced against the figures above.
+
+Skew schedule
+-------------
+
+Skew is at most 100 ps apart from these scheduled offsets, each against the
+mean arrival at the unscheduled ``enc_clk`` registers of its level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins
+     - offset
+     - path and reason
+   * - ``te_part``
+     - ``rclk`` of the four counter banks
+     - +40 ps
+     - the E0 group register to the banks' read enable and address; the
+       read data have 222 ps into the counter loop and the read pins 72 ps
+       of hold at FF
+   * - ``te_part``
+     - ``rclk`` of the jump target cache
+     - +20 ps
+     - the E0 group register to the cache's read address; its read data
+       have 268 ps and ``ren_in`` only 27 ps of hold at FF
+   * - ``te_top``
+     - ``clk`` of the four staging banks
+     - -80 ps
+     - the write buffer's slots straight to the banks' write data, with no
+       logic between; the banks need 50 ps of hold at every corner
+
+@SKEW@
+
+Resets
+------
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer inside the block. ``hartN_rst_n`` closes
+hart N's stream and affects nothing else. ``enc_rst_n`` returns the whole
+encoder to reset, the registers included, and abandons an AXI burst, so the
+sink's AXI port should share it. The minimum pulse, the power-up sequence
+and what each reset does alone are given in *Tuxford-TE interface*, section
+"Clocks and resets".
 
 Power
 -----
 
-The block is fed from a bump array on M9 at a pitch of at most 50 um. Inside,
-the top's M6 straps join the M5 straps of each partition. The specification
-allows 3% static drop per rail at SS (0.63 V) from the bumps down. It is
-split as 2.5% in the top's grid and 0.5% inside each partition, and the
-supply network above the bumps is outside this share. The analysis takes
-4 mW per ``fakeregfile_128x64``, 2 mW per ``fakeregfile_64x64`` and 6 mW per
-``fakeram_256x128``, 96 mW in all.
+The block is fed from a bump array on M9: nine columns of bumps a net, 50 um
+apart, with the two nets 25 um apart, in four rows at y = 18.2, 68.2, 118.2
+and 168.2 um. Each 16 um pad covers three 2 um M9 straps of its net. The
+top's M6 and M7 straps are dense over the partitions and join each
+partition's M5 straps. The specification allows 3% of static drop per rail
+at SS (0.63 V) from the bumps down, split as 0.5% inside a partition and
+2.5% in the top's grid.
+
+@POWER@
 
 Test
 ----
 
-``test_mode`` at 1 puts ``scan_clk`` on every clock pin and bypasses the reset
-synchronizers, and ``scan_en`` selects shift. Both must be held at 0 in
-functional operation. The block has 18 scan chains. Chains 4N to 4N+3 belong
-to partition N, with chain 4N on the hart clock and the other three on
-``enc_clk``. Chains 16 and 17 belong to the top. No chain crosses a clock
-tree, so none has a lockup latch.
+``test_mode`` at 1 puts ``scan_clk`` on every clock pin and bypasses the
+reset synchronizers, and ``scan_en`` selects shift. Both must be held at 0
+in functional operation. The block has 18 scan chains. Chains 4N to 4N+3
+belong to partition N, with chain 4N on the hart clock and the other three
+on ``enc_clk``. Chains 16 and 17 belong to the top. Each hart chain ends in a
+lockup latch at the top, open while its clock is low, so ``scan_out[4N]``
+changes half a cycle after the rising edge. The chain lengths in shift
+cycles are those of the flops, because the tester samples ``scan_out`` in
+the low half of the cycle. ``scan_out`` of a chain is its last flop's
+``QN``, so each chain inverts its data an odd or even number of times, as
+the project's scan simulation reports per chain.
 
-Estimates and open points
--------------------------
+What the cluster's flow must provide
+------------------------------------
 
-The kit gives the SRAMs a typical view only. Every timing figure through a
-macro is therefore an estimate, taken at SS with an extra 10% derate. The
-outline, cell counts and areas in *Tuxford-TE design* are planning figures
-until the first synthesis fixes the outline. What is not yet signed off, and
-the best figure for each open item, is listed in the README.
+* The clocks at the periods above, each hart clock as its divided core
+  clock, and a tree to the block's clock pins balanced against the
+  insertion given above.
+* Port drivers and loads no weaker than the budgets assume, and derates
+  applied once around the block, since the views carry none.
+* The bump array as described, and no more than the share of drop left
+  above the bumps.
+* ``test_mode`` and ``scan_en`` tied low outside test, and the keep-out at
+  the north-east corner left to the monitor.
+
+Timing the block flat
+---------------------
+
+The Liberty model of ``te_top`` is a timing model of the whole block. For a
+flat run, read the netlists of both levels, annotate each partition instance
+with the partition's SPEF (``read_spef -path u_partN``) and the top with its
+own, and read the top's constraints of the mode. The project's
+``flat-timing`` target does exactly this at SS and FF in both modes.
+
+Open items
+----------
+
+@OPEN@

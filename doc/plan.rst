@@ -542,9 +542,15 @@ functional setup repair after global routing takes them out again, and kept,
 they break the port's functional budget at SS (run r14). Each hart chain
 therefore ends in a lockup latch at the top (``u_partN_scan_lockup``, a
 DLLx1 open while its clock is low), placed at the partition's ``scan_out[0]``
-pin and clocked from the net that feeds the partition's ``hart_clk`` pin. The
-latch passes the chain's last bit at the falling edge, so the port changes
-half a cycle after the rising edge in both modes. In functional mode the
+pin and clocked from the net that feeds the partition's ``hart_clk`` pin
+through two delay cells (about 130 ps at SS). The latch passes the chain's
+last bit at the falling edge, so the port changes half a cycle after the
+rising edge in both modes. The delay cells serve two bounds. In shift mode
+the latch is a port register of ``scan_clk`` and must be clocked within
+500 ps of the top's mean arrival, which it missed by 75 ps straight off the
+mux (run r16). In functional mode it is the top's only register of its hart
+clock, so the retire ports' 600 ps budgets count from it, and with three
+delay cells they missed by 72 ps (run r17). In functional mode the
 port's 450 ps budget then leaves about 0.2 ns of a 1.333 ns hart cycle, and
 the latch closes at the rising edge, before the partition's flop launches
 through its tree. The flow inserts the latches after global placement, with

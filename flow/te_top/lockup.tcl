@@ -9,7 +9,7 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
-set delay_master [$db findMaster HB4xp67_ASAP7_75t_R]
+set delay_masters [list [$db findMaster HB4xp67_ASAP7_75t_R] [$db findMaster HB1xp67_ASAP7_75t_R]]
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "te_part"} {
@@ -34,17 +34,20 @@ foreach inst $partitions {
   [$latch findITerm Q] connect $net
   # In shift mode the latch is a port register of scan_clk, and straight
   # off the hart clock's mux it was clocked 575 ps ahead of the top's
-  # registers, against 500 ps allowed (run r16). Three delay cells put it
-  # about 330 ps later at SS. In functional mode the latch is the only
-  # register of its hart clock at the top, so its port budget moves with it.
+  # registers, against 500 ps allowed (run r16). In functional mode it is the
+  # top's only register of its hart clock, so the retire ports' budgets count
+  # from it too: three delay cells (297 ps at SS) left them 72 ps short (run
+  # r17). Two cells, about 130 ps at SS, leave room on both sides.
   set previous $clock
-  for {set stage 0} {$stage < 3} {incr stage} {
-    set delay [odb::dbInst_create $block $delay_master ${name}_scan_lockup_delay_$stage]
+  set stage 0
+  foreach master $delay_masters {
+    set delay [odb::dbInst_create $block $master ${name}_scan_lockup_delay_$stage]
     set delayed [odb::dbNet_create $block ${name}_scan_lockup_clock_$stage]
     [$delay findITerm A] connect $previous
     [$delay findITerm Y] connect $delayed
     lappend placed $delay
     set previous $delayed
+    incr stage
   }
   [$latch findITerm CLK] connect $previous
 
