@@ -72,7 +72,10 @@ reason = "the chains are stitched after global placement, and the RTL ties scan_
 # 50 um apart, in rows at y = 18.2, 68.2, 118.2 and 168.2 um, centred on the
 # die, and the two nets are 25 um apart across. Each 16 um pad covers three
 # M9 straps of its net, 6 um apart, and feeds each at its centre and 5 um
-# either side.
+# either side. VSS has a tenth column at the east edge, of 10 um pads
+# centred at x = 460.5 um over the straps at 457.58 and 463.58 um, since the
+# ninth stands 52 um from that edge and partition 3 read 2.58% there (run
+# r17).
 [power]
 sources.VDD = [
   ["M9", 32.58, 13.20], ["M9", 32.58, 18.20], ["M9", 32.58, 23.20], ["M9", 38.58, 13.20], ["M9", 38.58, 18.20], ["M9", 38.58, 23.20], ["M9", 44.58, 13.20], ["M9", 44.58, 18.20], ["M9", 44.58, 23.20],
@@ -149,6 +152,10 @@ sources.VSS = [
   ["M9", 307.58, 163.20], ["M9", 307.58, 168.20], ["M9", 307.58, 173.20], ["M9", 313.58, 163.20], ["M9", 313.58, 168.20], ["M9", 313.58, 173.20], ["M9", 319.58, 163.20], ["M9", 319.58, 168.20], ["M9", 319.58, 173.20],
   ["M9", 357.58, 163.20], ["M9", 357.58, 168.20], ["M9", 357.58, 173.20], ["M9", 363.58, 163.20], ["M9", 363.58, 168.20], ["M9", 363.58, 173.20], ["M9", 369.58, 163.20], ["M9", 369.58, 168.20], ["M9", 369.58, 173.20],
   ["M9", 407.58, 163.20], ["M9", 407.58, 168.20], ["M9", 407.58, 173.20], ["M9", 413.58, 163.20], ["M9", 413.58, 168.20], ["M9", 413.58, 173.20], ["M9", 419.58, 163.20], ["M9", 419.58, 168.20], ["M9", 419.58, 173.20],
+  ["M9", 457.58, 13.20], ["M9", 457.58, 18.20], ["M9", 457.58, 23.20], ["M9", 463.58, 13.20], ["M9", 463.58, 18.20], ["M9", 463.58, 23.20],
+  ["M9", 457.58, 63.20], ["M9", 457.58, 68.20], ["M9", 457.58, 73.20], ["M9", 463.58, 63.20], ["M9", 463.58, 68.20], ["M9", 463.58, 73.20],
+  ["M9", 457.58, 113.20], ["M9", 457.58, 118.20], ["M9", 457.58, 123.20], ["M9", 463.58, 113.20], ["M9", 463.58, 118.20], ["M9", 463.58, 123.20],
+  ["M9", 457.58, 163.20], ["M9", 457.58, 168.20], ["M9", 457.58, 173.20], ["M9", 463.58, 163.20], ["M9", 463.58, 168.20], ["M9", 463.58, 173.20],
 ]
 
 [[allow]]
