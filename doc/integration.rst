@@ -5,7 +5,7 @@ Tuxford-TE is delivered as one hard block, ``te_top``, for each four-hart
 cluster. It contains four placed copies of the hardened partition ``te_part``
 and the four staging SRAMs. The behaviour at the ports is defined in
 *Tuxford-TE interface*, and the floorplan and clocking in *Tuxford-TE
-design*. Every figure below comes from run @RUN@ (commit @COMMIT@), built
+design*. Every figure below comes from run r17 (commit 5fdab96 for the layout, with the bump array of fdfa0e6), built
 by ``make signoff`` from an empty build folder, unless another run is named.
 
 Hand-off views
@@ -151,11 +151,48 @@ Each hart clock must reach the block as the divided clock itself, or its
 phase, because the retire port is timed against it. The hart clocks are
 asynchronous to each other and to ``enc_clk``.
 
-The insertion delay from each clock port to the registers, as the hand-off
-constraints state it (the mean at the top's registers), and through both
-levels to the partitions' registers:
+The insertion delay from each clock port, measured in run r17 at the top's
+registers, inside a partition, and through both levels:
 
-@INSERTION@
+.. list-table::
+   :header-rows: 1
+
+   * - clock, where
+     - SS
+     - TT
+     - FF
+   * - ``enc_clk``, mean at the top's registers
+     - 454 ps
+     - 335 ps
+     - 269 ps
+   * - ``enc_clk``, mean at a partition's registers from its pin
+     - 254 ps
+     - 189 ps
+     - 155 ps
+   * - ``enc_clk``, port to the partitions' registers (latest)
+     - 551 to 568 ps
+     -
+     -
+   * - ``hartN_clk``, mean at the top (the lockup latch)
+     - 189 to 194 ps
+     - 129 to 133 ps
+     - 95 to 99 ps
+   * - ``hart_clk``, mean at a partition's registers from its pin
+     - 163 ps
+     - 119 ps
+     - 95 ps
+   * - ``hartN_clk``, port to the partition's registers (latest)
+     - 213 to 216 ps
+     -
+     -
+   * - ``scan_clk`` (shift), mean at the top's registers
+     - 781 ps
+     - 621 ps
+     - 531 ps
+
+The top's figures are sign-off's means of run r17, the through-level
+figures the project's clock check at SS. The hand-off constraints give the
+latency that each budget was measured against on their first line.
 
 The specification limits the ``enc_clk`` insertion to 600 ps at SS from the
 port to any flop or macro pin, through both levels, and the cluster's tree
@@ -164,8 +201,9 @@ is balanced against the figures above.
 Skew schedule
 -------------
 
-Skew is at most 100 ps apart from these scheduled offsets, each against the
-mean arrival at the unscheduled ``enc_clk`` registers of its level.
+The specification allows at most 100 ps of skew apart from these scheduled
+offsets, each counted against the mean arrival at the unscheduled
+``enc_clk`` registers of its level.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +229,11 @@ mean arrival at the unscheduled ``enc_clk`` registers of its level.
      - the write buffer's slots straight to the banks' write data, with no
        logic between; the banks need 50 ps of hold at every corner
 
-@SKEW@
+The routed partitions place the counter banks' read clocks at +33.2 ps and
+the cache's at +27.5 ps, within 25 ps of the schedule. The staging banks
+arrive 201.5 ps ahead of the top's mean, 121.5 ps off their offset, and the
+top's own registers spread from 274 to 512 ps, so ``enc_clk`` skew through
+both levels is 213.9 ps against 100 ps. This is an open item.
 
 Resets
 ------
@@ -209,13 +251,40 @@ Power
 
 The block is fed from a bump array on M9: nine columns of bumps a net, 50 um
 apart, with the two nets 25 um apart, in four rows at y = 18.2, 68.2, 118.2
-and 168.2 um. Each 16 um pad covers three 2 um M9 straps of its net. The
+and 168.2 um. Each 16 um pad covers three 2 um M9 straps of its net. VSS
+has a tenth column at the east edge, of 10 um pads centred at x = 460.5 um
+over the two VSS straps there. The
 top's M6 and M7 straps are dense over the partitions and join each
 partition's M5 straps. The specification allows 3% of static drop per rail
 at SS (0.63 V) from the bumps down, split as 0.5% inside a partition and
 2.5% in the top's grid.
 
-@POWER@
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - static drop, VDD / VSS
+     - share
+     - power at the workload (SS)
+   * - partition
+     - 0.32% / 0.36%
+     - 0.5%
+     - 48.56 mW each
+   * - top, with the partitions' current
+     - 2.42% / 1.97%
+     - 2.5%
+     - 232.3 mW for the block
+   * - together
+     - 2.74% / 2.33%
+     - 3%
+     -
+
+The cluster's supply network above the bumps keeps what is left of 3%,
+0.26% on VDD and 0.67% on VSS. Of the block's 232.3 mW, the four partitions
+take 4 x 48.56 mW and the staging banks 24 mW. The analysis takes the
+macros' power as the specification gives it: 4 mW per
+``fakeregfile_128x64``, 2 mW per ``fakeregfile_64x64`` and 6 mW per
+``fakeram_256x128``.
 
 Test
 ----
@@ -228,9 +297,9 @@ on ``enc_clk``. Chains 16 and 17 belong to the top. Each hart chain ends in a
 lockup latch at the top, open while its clock is low, so ``scan_out[4N]``
 changes half a cycle after the rising edge. The chain lengths in shift
 cycles are those of the flops, because the tester samples ``scan_out`` in
-the low half of the cycle. ``scan_out`` of a chain is its last flop's
-``QN``, so each chain inverts its data an odd or even number of times, as
-the project's scan simulation reports per chain.
+the low half of the cycle. The scan flops have only ``QN``, so a chain
+passes its data inverted or not according to its parity, which the
+project's scan simulation reports for each chain.
 
 What the cluster's flow must provide
 ------------------------------------
@@ -257,4 +326,16 @@ own, and read the top's constraints of the mode. The project's
 Open items
 ----------
 
-@OPEN@
+``te_part`` is signed off. ``te_top`` is not, and these stay open
+(signoff/pending gives each with its cause):
+
+* Shift-mode hold at FF, -2.5 ps on two AXI response input paths.
+* The ``enc_clk`` skew through both levels (213.9 ps against 100 ps) and
+  the top's share of the insertion (279.2 to 295.1 ps against the design
+  manual's 270 ps; the total of 567.7 ps meets 600 ps).
+* Flat timing: functional setup at SS -5.2 ps and shift-mode hold at FF
+  -16.3 ps on AXI input paths.
+* The project's clock check does not yet count the lockup latches.
+
+The kit gives the SRAMs a typical view only, so every timing figure through
+a macro is taken at SS with an extra 10% derate.

@@ -422,6 +422,14 @@ is spent on it. The top's trunk sets the partition pins so that the
 partitions' registers line up with the top's, so the top's share follows the
 depth of the top's own tree.
 
+In run r17, with the macros clocked beside the leaf buffers, the partition's
+share fell to 272.5 ps and the top's rose to 279.2 to 295.1 ps, because the
+trunk delays each partition pin until the partition's registers line up
+with the top's own, whose tree reaches 512 ps. The insertion through both
+levels is 567.7 ps, within the specification's 600 ps, but the top's share
+misses the split above, which has already been re-derived once. It is an
+open item.
+
 The predictor macros' ``rclk`` and ``wclk`` are clocked from the register
 tree. A late ``wclk`` would add insertion at the end partitions and cost hold
 buffers on all write pins, and the counter loop does not need it.
@@ -516,6 +524,13 @@ r12).
        and the read data gain time into the read-ahead registers
 
 At the top, the test clock muxes stand at their clock ports on SLVT cells.
+``scan_clk`` reaches them from the west edge through a branch of strong
+repeaters to each mux, built after the tree in place of the placer's slow
+buffers: sign-off times the shift mode's ports against a register at the
+mean arrival and credits none of the path that both share, so 5% of that
+path each way came off the inputs' hold (run r16). The staging banks'
+early branch gets a buffer at each bank's clock pin, since one buffer
+driving all four read 461 ps of slew at SS (run r16).
 The partitions' ``enc_clk`` pins are taken off the tree and fed by a trunk
 of their own: a driver at the root, one buffer for each pair of partitions
 and one at each pin, with a repeater every 70 um. The trunk then delays
@@ -734,6 +749,18 @@ array on M9 at a pitch of at most 50 um, and each bump is entered in
 ``power.sources`` as points across its pad, because a single feed point per
 bump overstates the drop.
 
+The drop analysis counts each partition with the power of its own run
+(48.56 mW) and feeds it into the partition's M5 straps along one row across
+the middle of the block. With one 1.6 um M9 strap per bump column and the
+core's M6 and M7 pitch over the partitions, the top read 8.29% (run r12).
+The grid as built has 2 um M8 straps at a 6 um pitch, three 2 um M9 straps
+of its net under each bump column (the rules allow M8 and M9 no wider than
+2 um), M6 at a 1.08 um pitch and M7 at 5.4 um over the partitions only, so
+that the channels keep M7 for signals, and nine feed points a pad (run r15).
+The last VSS column stood 52 um from the east edge, and partition 3 read
+2.58%, so a tenth VSS column of narrower pads stands at the edge: 2.42% on
+VDD and 1.97% on VSS (run r17).
+
 The specification allows 3% static drop per rail at SS. The drops of the two
 levels add, so the limit is split between them.
 
@@ -852,7 +879,7 @@ design review*, including each reset alone in mid-traffic and an access in the
 first cycle after each reset ends.
 
 At the top, the bench catches 26 of 30 drawn mutants, the bar, and 20 of 20
-in control logic (commit 8eda0c6). The four that survive, and why:
+in control logic (commit 8eda0c6, and again in run r17). The four that survive, and why:
 
 * The funnel's flush flag held set. The ports' traces (AW, W, B and the
   debug link, cycle by cycle) of all twelve runs and of about 300 further
@@ -866,8 +893,9 @@ in control logic (commit 8eda0c6). The four that survive, and why:
   two later rounds in other orders, missed again after a second SYNC and hit
   once more, checked packet by packet with their hit counts. The case fails
   on a copy of the cache whose valid bits are lost when another entry is
-  written and on one whose valid bits survive a SYNC. The mutant count above
-  predates the case.
+  written and on one whose valid bits survive a SYNC. The drawn mutant, in
+  ``u_part1`` only, still survived in run r17, and why it escapes the case
+  has not been found.
 * A register file's write clock and a staging bank's clock inverted. Every
   macro input changes only after a rising edge, all input budgets end before
   the falling edge, and no bank is read in two cycles running, so an inverted

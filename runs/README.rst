@@ -210,3 +210,36 @@ the last column.
      - not run
      -
      - r12_top_outline.rst
+   * - r15
+     - 7488943 (grid study)
+     - ``te_top``
+     - drop analysis on r12's routed database with rebuilt grids
+     -
+     -
+     -
+     -
+     -
+     -
+     - r15_top_grid.rst
+   * - r16
+     - 6e7c7f5
+     - ``te_top`` on r13's partition
+     - GDS, sign-off in part
+     - +18.1
+     - 0
+     - +6.8
+     - 0
+     - not run
+     -
+     - r16_top_preview.rst
+   * - r17
+     - 7488943 to 5fdab96, clean checkout
+     - both
+     - GDS, full sign-off, release runs
+     - +9.7 (``te_part``), +16.4 (``te_top``)
+     - 0
+     - +6.2; ``te_top`` shift -2.5 (FF)
+     - 0
+     - 0 (router), drc pass
+     - 4,608; 2,801
+     - r17_clean_checkout.rst

@@ -39,3 +39,30 @@ Changes and what they did
 * The static drop, solved as in run r15 on the first global-routed database
   with the grid as the flow built it and the configuration's feed points,
   read 2.30% on VSS and 2.10% on VDD.
+
+Sign-off, in part
+-----------------
+
+After routing, ``signoff`` ran on this top with ``--only structure, slack,
+electrical, clocks, ir, crossings, constrained, sdc, power`` (the partition
+of r13 makes the levels check meaningless here):
+
+::
+
+    SIGNOFF FAIL te_top (not signed off): 5 passed; failed: ir, slack,
+      clocks, electrical
+
+* slack: setup and hold met in both modes at every corner (+18.1 ps,
+  +6.8 ps); only the two pending rows, under which nothing failed any more,
+  counted as failures.
+* electrical: one net, the staging banks' early branch, whose single buffer
+  drove all four clock pins: 107.3 fF against 92.16 fF and 461 ps of slew
+  at SS.
+* clocks: the lockup latch of partition 0 was clocked 575 ps ahead of the
+  top's mean in shift mode, against 500 ps.
+* ir: could not run, since the 110 kept shift-mode hold buffers had no
+  supply connection.
+
+Each of these became a change before the top of run r17 was built: a buffer
+at each bank's clock pin, delay cells on the lockup latches' clocks, and the
+supply connection of the kept buffers.

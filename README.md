@@ -12,68 +12,81 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the routed top of run r12 (466 x 186.4 um): the four
+The picture is the routed top of run r17 (466 x 186.4 um): the four
 partitions along the south edge, the staging banks in the central block, the
 AXI and debug registers along the north edge and the keep-out at the
-north-east corner. The routed partition of run r13 is in
+north-east corner. The routed partition of the same run is in
 [runs/images/te_part_routed.png](runs/images/te_part_routed.png).
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 8eda0c6. That
-commit changed the top after the first freeze (5ac4b4e) for one reason from
-the bench: four saturated harts overflowed their FIFOs above about 1.7 flits
-a cycle, because the funnel stored one flit in a cycle whose first packet had
-one flit, and the top sustained 96.06% of a W beat per cycle. The funnel now
-hands the staging buffer whole beats through a carry register, and the
-staging buffer writes a second beat in a cycle when its bank is free; the
-top sustains 100% (``bench_sustained_beat_pct``), and a six-beat burst phase
-of the same run holds 99.97%. The change and its review are in
-*Tuxford-TE design review*, items 16 to 19.
+The design is **not signed off**. `te_part` is signed off: `SIGNOFF PASS`
+in run r17, and again under the release bars. `te_top` is not: in run r17
+its sign-off is open on two shift-mode hold endpoints (-2.5 ps at FF), and
+the project's own clock check and flat timing fail (see the table). The RTL
+is frozen at commit 8eda0c6, which changed the top after the first freeze
+(5ac4b4e) because the bench found that four saturated harts overflowed
+their FIFOs above about 1.7 flits a cycle; the top now sustains one W beat
+per cycle (*Tuxford-TE design review*, items 16 to 19).
 
-`te_part` (run r13) is `SIGNOFF OPEN`: it passes every check of `signoff`
-but its clock slew, where two clock pins read 120.5 ps against 60 ps at TT.
-`te_top` (run r12) is `SIGNOFF OPEN` with 25 checks passed: its shift-mode
-scan outputs miss hold, two clock-net pins miss the slew limit, its static
-drop reads 8.3% against 2.5%, and its levels check follows the partition.
-The project's clock check and flat timing fail at the top on the clock
-causes (the staging banks' early clock loaded the top's register tree).
-Parts of the fixes are in the flow already and not yet through a full run.
+Run r17 is `make signoff` started from a clean checkout of commit 7488943
+with an empty build folder; the checkout was moved forward by top-level
+files while it ran, and the partition was built once from the empty folder.
+[runs/r17_clean_checkout.rst](runs/r17_clean_checkout.rst) lists each step.
 Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause, and the run records give the fix where it was found. `make signoff` has not yet
-been run from a clean checkout: r11 to r13 were built stage by stage in one
-build folder, and the records say which stages were kept. CI (`make ci`)
-passed from a clean clone of commit 12f3415 with an empty home, 7 of 7 steps
-in 21 minutes.
+cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS, `te_part` | met | +0.9 ps | r13 |
-| setup, func, SS, `te_top` | met | +1.5 ps | r12 |
-| hold, both modes, FF, `te_part` | met | met (sign-off slack check passes) | r13 |
-| hold, both modes, `te_top` | met | func +12.8 ps (FF); shift -135.0 ps at SS on two hart chains' `scan_out` and -5.5 ps at FF on three inputs (misses) | r12 |
-| flat timing across the hierarchy, both modes, SS and FF | met | func SS: setup -74.8 ps, hold -40.9 ps; shift SS: hold -193.0 ps (misses); func FF: setup +226.6 ps, hold +3.1 ps | r12 with r13 |
-| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 656.6 ps at the top's own registers (miss); 599.6 ps into the partitions | r12 with r13 |
-| insertion split, top and partition | 270 ps and 330 ps (design manual) | 245.5 to 266.3 ps and 329.1 to 333.3 ps (miss by 3.3 ps) | r12 with r13 |
-| skew apart from the schedule | <= 100 ps | 218.6 ps on `enc_clk` (miss: the staging banks' early clock loaded the register tree), 13.8 ps on each hart clock | r12 with r13 |
-| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top` staging banks) | r12, r13 |
-| routed tree against the schedule | within 25 ps | +7.6 to +8.1 ps and -0.7 to -0.2 ps in the partitions | r12 with r13 |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 7.22%, 5.74% | r13, r12 |
-| SLVT share | <= 32% of cells | 9.75% (`te_part`), 12.29% (`te_top`) | r13, r12 |
-| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r13, r12 |
-| top channels | <= 12 um | 10.0 to 10.2 um | r12 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.31% VDD, 0.30% VSS in the partition; 7.97% VDD, 8.29% VSS at the top (miss, r10 read 1.23% on the old outline) | r13, r12 |
-| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r13, r12 |
-| no control output unknown after reset | none | none at either level | RTL at 8eda0c6 |
-| sustained W beats, sink always ready | >= 95% | 100% | r12 |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r12 |
-| dropped groups at peak (bench peak) | 0 | 0 | r12 |
-| W beats within a burst (bench burst) | 100% | 100% | r12 |
+| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +16.4 ps (`te_top`) | r17 |
+| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +6.9 ps, shift -2.5 ps on 2 AXI response inputs (miss) | r17 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup -5.2 ps (miss), hold +27.2 ps; func FF setup +143.5 ps, hold +6.2 ps; shift SS hold +26.5 ps; shift FF hold -16.3 ps (miss) | r17 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 567.7 ps | r17 |
+| insertion split, top and partition | 270 ps and 330 ps (design manual) | 279.2 to 295.1 ps (miss) and 272.5 to 272.6 ps | r17 |
+| skew apart from the schedule | <= 100 ps | 213.9 ps on `enc_clk` (miss), 14.1 ps on each hart clock | r17 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r17 |
+| routed tree against the schedule | within 25 ps | -6.8 and +7.5 ps in the partitions; -121.5 ps at the staging banks (miss) | r17 |
+| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r17 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.53% | r17 |
+| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.83% (`te_top`) | r17 |
+| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r17 |
+| top channels | <= 12 um | 10.0 to 10.2 um | r17 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top with the east VSS bump column | r17 |
+| power at the workload, SS | (reported) | 48.56 mW a partition, 232.3 mW the whole block | r17 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r17 |
+| no control output unknown after reset | none | none at either level | r17 |
+| sustained W beats, sink always ready | >= 95% | 100% | r17 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r17 |
+| dropped groups at peak (bench peak) | 0 | 0 | r17 |
+| W beats within a burst (bench burst) | 100% | 100% | r17 |
 
-Run r13 is the partition built with the flow of commit 12f3415 and r12 the
-top at the RTL of 8eda0c6 on the routed partition of r11, whose abstract is
-the same as r13's and whose tree is 1.7 ps longer. The measured figures of
-each level's `signoff` run are kept in `runs/signoff.csv`.
+The measured figures of each level's `signoff` run are kept in
+`runs/signoff.csv`. CI (`make ci`) passed from a clean clone of commit
+bc6c75f with an empty home in 820 s, running the bench beside the flow
+steps.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its build inputs are those of commit 5fdab96,
+which run r17 built, with the east VSS bump column of the top's sign-off
+configuration (fdfa0e6); the tagged commit adds only records and documents.
+The release runs of `signoff run --release` on that build:
+
+| level | verdict | what is open |
+|---|---|---|
+| `te_part` | `SIGNOFF PASS` (commit 5fdab96) | nothing |
+| `te_top` | `SIGNOFF FAIL` under the release bars (commit c21f78a) | shift-mode hold at FF, -2.5 ps on two AXI response input paths; the release bars fail any open item |
+
+The block is therefore released **not signed off**, from its best routed
+database, with these items open as well, each in
+[signoff/pending](signoff/pending): the `enc_clk` skew through both levels
+(213.9 ps against 100 ps) and the top's share of the insertion (279.2 to
+295.1 ps against 270 ps), flat timing (functional setup -5.2 ps at SS and
+shift-mode hold -16.3 ps at FF on AXI input paths), and the clock check's
+handling of the lockup latches. The hand-off views of both levels are built
+by `make handoff` from this build; their stand-alone constraints name run
+r17 on their first line and passed their own check. The integration notes
+are in *Tuxford-TE integration notes*.
 
 ## Tools
 
@@ -91,7 +104,7 @@ The project needs the machine's installed tools and nothing else:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the lock, design, bench, mutants and coverage checks of `signoff` at both levels, the partition flow through global placement with the flow's own checks, `signoff --early` at both levels, the floorplan check with its bad case and the top's pin check |
+| `make ci` | the test command: the lock, design, bench, mutants and coverage checks of `signoff` at both levels, run beside the partition flow through global placement with the flow's own checks, the floorplan check with its bad case and the top's pin check, then `signoff --early` at both levels |
 | `make` | builds both levels to GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty by corner, netlist, SPEF, stand-alone constraints by mode and corner, skew schedule), after sign-off |
 | `make signoff` | rebuilds both levels, runs `signoff` at each and then the project's own checks |
