@@ -60,7 +60,13 @@ The run with ``--record`` failed its drop check on VSS, 2.58% at partition
 stood 52 um from the east edge. A tenth VSS column of 10 um pads over the
 two VSS straps at the edge (commit fdfa0e6) read 1.97% VSS and 2.42% VDD on
 the same database (``--only ir``). The release run on that configuration
-is reported in the README.
+(commit c21f78a) read::
+
+    SIGNOFF FAIL te_top (not signed off): 29 passed; failed: slack;
+      not applicable: frozen, antenna, rebuilt, faults
+
+where the release bars fail the pending shift-mode hold row, and every other
+check passed, the drop at 2.42% VDD and 1.97% VSS.
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +141,6 @@ registers (567.7 ps) to the staging banks (353.7 ps), and the top's own
 registers spread from 273.7 to 512.0 ps.
 
 Not run or not checked: the hand-off views were built after the top's
-record run and before its release run; CI ran on commit bc6c75f and on the
-final commit, not on each intermediate one.
+record run, from its parasitics; CI ran on commits bc6c75f and f426be2, not
+on each intermediate one; the layout was not rebuilt after the bump column
+changed, since the bumps enter only the sign-off configuration.

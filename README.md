@@ -62,8 +62,8 @@ cause.
 
 The measured figures of each level's `signoff` run are kept in
 `runs/signoff.csv`. CI (`make ci`) passed from a clean clone of commit
-bc6c75f with an empty home in 820 s, running the bench beside the flow
-steps.
+f426be2 with an empty home in 12 minutes, with the bench running beside the
+flow steps (bc6c75f took 820 s while run r17 shared the machine).
 
 ## Release 1.0
 
@@ -75,7 +75,7 @@ The release runs of `signoff run --release` on that build:
 | level | verdict | what is open |
 |---|---|---|
 | `te_part` | `SIGNOFF PASS` (commit 5fdab96) | nothing |
-| `te_top` | `SIGNOFF FAIL` under the release bars (commit c21f78a) | shift-mode hold at FF, -2.5 ps on two AXI response input paths; the release bars fail any open item |
+| `te_top` | `SIGNOFF FAIL` under the release bars (commit c21f78a): 29 passed, failed slack | shift-mode hold at FF, -2.5 ps on two AXI response input paths, which the release bars fail as an open item; the static drop passed at 2.42% VDD and 1.97% VSS |
 
 The block is therefore released **not signed off**, from its best routed
 database, with these items open as well, each in
