@@ -335,7 +335,6 @@ Open items
   manual's 270 ps; the total of 567.7 ps meets 600 ps).
 * Flat timing: functional setup at SS -5.2 ps and shift-mode hold at FF
   -16.3 ps on AXI input paths.
-* The project's clock check does not yet count the lockup latches.
 
 The kit gives the SRAMs a typical view only, so every timing figure through
 a macro is taken at SS with an extra 10% derate.

@@ -130,8 +130,9 @@ The project's checks
        shift SS met
    * - ``check-clock``
      - fail: insertion 567.7 ps met; top share 279.2 to 295.1 ps against
-       270 ps; enc_clk skew 213.9 ps against 100 ps; the check does not
-       count the four lockup latches
+       270 ps; enc_clk skew 213.9 ps against 100 ps; the check did not yet
+       count the four lockup latches, and counting them since (on the same
+       build) puts the hart clocks' skew at 25.1 to 30.5 ps
 
 Flat timing measures the top's input budgets from the mean over both
 levels' registers (509 ps at SS), which lies about 90 ps after the top's own

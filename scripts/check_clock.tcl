@@ -115,6 +115,10 @@ foreach cell [all_registers -cells] {
   } elseif {[regexp {^(DFFH|SDFH|DFFASRH)} $master]} {
     set kind flop
     set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  } elseif {[regexp {^DLL} $master] && [string match *_scan_lockup $local]} {
+    # a lockup latch closes on the rising edge, which is the arrival counted
+    set kind latch
+    set pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
   } else {
     lappend unsupported "$name ($master)"
     continue
@@ -130,7 +134,7 @@ foreach cell [all_registers -cells] {
       level $level instance $instance local $sink_name late [get_property $pin arrival_max_rise] offset 0.0 row -1]
   }
 }
-verdict [expr {![llength $unsupported]}] "every register is a rising-edge flop or a macro ([llength $unsupported] others[expr {[llength $unsupported] ? ", [lrange $unsupported 0 3]" : ""}])"
+verdict [expr {![llength $unsupported]}] "every register is a rising-edge flop, a lockup latch or a macro ([llength $unsupported] others[expr {[llength $unsupported] ? ", [lrange $unsupported 0 3]" : ""}])"
 verdict [expr {![llength $unclocked]}] "every sink has one clock ([llength $unclocked] others[expr {[llength $unclocked] ? ", [lrange $unclocked 0 3]" : ""}])"
 puts "sinks: [llength $sinks] clock pins of flops and macros"
 

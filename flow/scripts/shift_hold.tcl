@@ -30,8 +30,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "shift_hold: $kept buffers kept from later repair"
-# the new buffers join the supply nets
-global_connect
 detailed_placement
 check_placement -verbose
 report_worst_slack -min

@@ -43,7 +43,7 @@ cause.
 | flat timing across the hierarchy, both modes, SS and FF | met | func SS setup -5.2 ps (miss), hold +27.2 ps; func FF setup +143.5 ps, hold +6.2 ps; shift SS hold +26.5 ps; shift FF hold -16.3 ps (miss) | r17 |
 | `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 567.7 ps | r17 |
 | insertion split, top and partition | 270 ps and 330 ps (design manual) | 279.2 to 295.1 ps (miss) and 272.5 to 272.6 ps | r17 |
-| skew apart from the schedule | <= 100 ps | 213.9 ps on `enc_clk` (miss), 14.1 ps on each hart clock | r17 |
+| skew apart from the schedule | <= 100 ps | 213.9 ps on `enc_clk` (miss); 25.1 to 30.5 ps on the hart clocks, lockup latches counted | r17 |
 | scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r17 |
 | routed tree against the schedule | within 25 ps | -6.8 and +7.5 ps in the partitions; -121.5 ps at the staging banks (miss) | r17 |
 | clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r17 |
@@ -80,11 +80,10 @@ The release runs of `signoff run --release` on that build:
 The block is therefore released **not signed off**, from its best routed
 database, with these items open as well, each in
 [signoff/pending](signoff/pending): the `enc_clk` skew through both levels
-(213.9 ps against 100 ps) and the top's share of the insertion (279.2 to
-295.1 ps against 270 ps), flat timing (functional setup -5.2 ps at SS and
-shift-mode hold -16.3 ps at FF on AXI input paths), and the clock check's
-handling of the lockup latches. The hand-off views of both levels are built
-by `make handoff` from this build; their stand-alone constraints name run
+(213.9 ps against 100 ps), the top's share of the insertion (279.2 to
+295.1 ps against 270 ps) and flat timing (functional setup -5.2 ps at SS
+and shift-mode hold -16.3 ps at FF on AXI input paths). The hand-off views
+of both levels are built by `make handoff` from this build; their stand-alone constraints name run
 r17 on their first line and passed their own check. The integration notes
 are in *Tuxford-TE integration notes*.
 
