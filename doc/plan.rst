@@ -876,26 +876,25 @@ staging writes would break. The enc_reset run also runs in test mode, with
 compares each hart's first SYNC after the encoder reset and after the hart
 resets. The other runs drive the cases listed in *Tuxford-TE
 design review*, including each reset alone in mid-traffic and an access in the
-first cycle after each reset ends.
+first cycle after each reset ends. The predictor run also puts an indirect jump
+on each of the jump target cache's 64 entries on every hart: all miss after a
+requested SYNC, hit in two later rounds in other orders, miss again after a
+second SYNC and hit once more, checked packet by packet with their hit counts.
+A cache whose valid bit is lost on one entry, or kept through a SYNC, fails it.
 
-At the top, the bench catches 26 of 30 drawn mutants, the bar, and 20 of 20
-in control logic (commit 8eda0c6, and again in run r17). The four that survive, and why:
+At the top, the bench catches 27 of 30 drawn mutants, against a bar of 26,
+and 20 of 20 in control logic (commit 8eda0c6 and run r17 caught 26). The
+three that survive, and why:
 
-* The funnel's flush flag held set. The ports' traces (AW, W, B and the
-  debug link, cycle by cycle) of all twelve runs and of about 300 further
-  flush cases (idle, back to back, under back-pressure, with disable, mask
-  changes, resets and AXI errors during a flush) are the same as the
-  design's, so no test of the ports has been found that sees it.
-* The jump target cache's valid bits not cleared by a SYNC. A run caught it
-  by chance before the bench's random generators were separated. The
-  predictor run has since gained a directed case on every hart: six indirect
-  jumps and calls on six cache entries, missed after a requested SYNC, hit in
-  two later rounds in other orders, missed again after a second SYNC and hit
-  once more, checked packet by packet with their hit counts. The case fails
-  on a copy of the cache whose valid bits are lost when another entry is
-  written and on one whose valid bits survive a SYNC. The drawn mutant, in
-  ``u_part1`` only, still survived in run r17, and why it escapes the case
-  has not been found.
+* The funnel's flush flag held set between flushes. The flag is still
+  cleared at the flush point, so the mutant only sets it while no flush is
+  running, and nothing reads it then: ``flush_seen`` and the flush-done
+  inputs are zero outside a flush, and a new flush cannot start before the
+  AXI master reports the last one complete. The ports' traces of all twelve
+  runs and of about 300 further flush cases are the same as the design's.
+  In a copy of the design, assertions that ``flush_done`` comes only during
+  a flush, that ``flush_seen`` is set only during one and that a flush never
+  starts in its clearing cycle held in all twelve runs.
 * A register file's write clock and a staging bank's clock inverted. Every
   macro input changes only after a rising edge, all input budgets end before
   the falling edge, and no bank is read in two cycles running, so an inverted

@@ -1888,17 +1888,23 @@ module te_tb;
   endtask
 
   // jump target cache across groups and requested SYNCs
-  localparam int CACHE_JUMPS = 6;
+  localparam int CACHE_JUMPS = 64;
   localparam int CACHE_ROUNDS = 5;
   localparam int CACHE_SYNC_ROUND = 3;
 
-  int        cache_order [CACHE_ROUNDS][CACHE_JUMPS] = '{'{0, 1, 2, 3, 4, 5}, '{3, 0, 5, 1, 4, 2}, '{5, 4, 3, 2, 1, 0},
-                                                      '{2, 5, 1, 4, 0, 3}, '{4, 2, 0, 5, 3, 1}};
+  // Round r visits jump (k * step + offset) mod 64 in place k. The odd steps make each order a permutation, and no round
+  // starts with the entry that ended the round before, so every hit is read after other groups have passed the cache.
+  int        cache_step [CACHE_ROUNDS] = '{1, 5, 63, 13, 27};
+  int        cache_offset [CACHE_ROUNDS] = '{0, 7, 20, 3, 40};
   bit        cache_round_hits [CACHE_ROUNDS] = '{0, 1, 1, 0, 1};
   expected_t cache_expect [4][$];
   int        cache_misses;
   int        cache_hits;
   int        cache_groups;
+
+  function automatic int cache_jump(int round, int position);
+    return (position * cache_step[round] + cache_offset[round]) % CACHE_JUMPS;
+  endfunction
 
   task automatic jump_cache_case();
     cache_misses = 0;
@@ -1909,15 +1915,15 @@ module te_tb;
     // would fill the retire FIFO and the SYNC that reports the overflow would clear the cache.
     for (int h = 0; h < 4; h++) begin
       haddr_t base = 47'h0000_0b00_0000 + haddr_t'(h) * 47'h0010_0000;
-      haddr_t leave = base + 47'h0002_0000;
+      haddr_t leave = base + 47'h0008_0000;
       haddr_t jumps [$];
       haddr_t targets [$];
       bit entry_used [64] = '{default: 0};
       cache_expect[h].delete();
 
-      // distinct entries and tags, one target two flits away
+      // one jump on every entry, distinct tags, one target two flits away
       for (int j = 0; j < CACHE_JUMPS; j++) begin
-        haddr_t jump = base + haddr_t'(j) * 47'h1010;
+        haddr_t jump = base + haddr_t'(j) * 47'h1040;
         jumps.push_back(jump);
         targets.push_back(j == CACHE_JUMPS - 1 ? jump + (47'd1 << 36) : jump + 47'h4000 + haddr_t'(6 * j));
         if (entry_used[jtc_index(jump)])
@@ -1928,9 +1934,9 @@ module te_tb;
       for (int r = 0; r < CACHE_ROUNDS; r++) begin
         bit hit = cache_round_hits[r];
         int order [$];
-        haddr_t after = r + 1 < CACHE_ROUNDS ? jumps[cache_order[r + 1][0]] : leave;
-        foreach (cache_order[r][k])
-          order.push_back(cache_order[r][k]);
+        haddr_t after = r + 1 < CACHE_ROUNDS ? jumps[cache_jump(r + 1, 0)] : leave;
+        for (int k = 0; k < CACHE_JUMPS; k++)
+          order.push_back(cache_jump(r, k));
 
         if (r == 0 || r == CACHE_SYNC_ROUND) begin
           expected_t sync = expect_packet(SYNC, 0, r == 0 ? -1 : 0, jumps[order[0]], $sformatf("the requested SYNC before round %0d", r));
