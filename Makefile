@@ -86,7 +86,7 @@ STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/te_top/place_post.tcl fl
   flow/scripts/trace.tcl flow/scripts/connect_supplies.tcl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
-  $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl flow/te_top/scan_clock.tcl flow/te_top/bank_clock.tcl
+  $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl flow/te_top/scan_clock.tcl
 STAMP_top-grt = flow/te_top/finish.mk
 STAMP_top-route = flow/te_top/finish.mk
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
@@ -174,7 +174,6 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_2_place_iop.odb $(STAMPS)/top-place
 top-cts: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/te_part_slow.lib $(STAMPS)/top-cts.sha
 	$(TOP_FINISH) do-4_1_cts
-	$(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/te_top/bank_clock.tcl RUN_LOG_NAME_STEM=4_1_bank_clock
 	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/4_shift.sdc
 	$(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 

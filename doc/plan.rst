@@ -490,10 +490,14 @@ The schedule is kept in ``constraints/te_part_skew.csv`` and
 ``constraints/te_top_skew.csv``, which are also hand-off views. Each late
 offset is placed by measuring buffer sizes in front of the named pins. An
 early one takes the pins off the tree onto a branch of their own from its
-root, with a buffer halfway, which the late step then delays to the offset.
-Moving them up the tree instead loaded its upper nets: with the staging
-banks on one of them, the top's registers spread from 358 to 657 ps (run
-r12).
+root, with a buffer halfway and, where the row names several macros, a
+buffer at each macro's pin, and the late step then delays the branch to the
+offset. The pin buffers come before the late step is sized: added
+afterwards, they took the shared wire's load off the branch, and the staging
+banks ended 201.5 ps ahead of the top's registers against the scheduled
+80 ps (run r17). Moving the pins up the tree instead loaded its upper nets:
+with the staging banks on one of them, the top's registers spread from 358
+to 657 ps (run r12).
 
 .. list-table::
    :header-rows: 1
@@ -529,15 +533,21 @@ repeaters to each mux, built after the tree in place of the placer's slow
 buffers: sign-off times the shift mode's ports against a register at the
 mean arrival and credits none of the path that both share, so 5% of that
 path each way came off the inputs' hold (run r16). The staging banks'
-early branch gets a buffer at each bank's clock pin, since one buffer
-driving all four read 461 ps of slew at SS (run r16).
+pin buffers also keep the slew in bounds, since one buffer driving all four
+read 461 ps at SS (run r16).
 The partitions' ``enc_clk`` pins are taken off the tree and fed by a trunk
 of their own: a driver at the root, one buffer for each pair of partitions
-and one at each pin, with a repeater every 70 um. The trunk then delays
-either each partition pin or the root of the top's own tree until the
-partitions' registers, which follow their pin by the routed partition's
-latency (written with its views), line up with the top's registers. The
-hart clocks reach their partition straight from the mux.
+and one at each pin, with a repeater every 70 um. The trunk then delays the
+root of the top's own tree, or a partition's pin, until the midpoint between
+the partitions' earliest and latest registers lines up with that of the
+top's registers. A partition's registers follow its pin by the routed
+partition's latency, written with its views as that midpoint, because the
+skew limit spans the registers of both levels. The root is delayed first,
+and in steps that stop within 10 ps of the partitions, so that no pin needs
+a delay of its own: a delay at the pin adds to the top's share of the
+insertion, and in run r17, where the partitions were aligned by their mean,
+it left 279.2 to 295.1 ps against 270 ps. The hart clocks reach their
+partition straight from the mux.
 
 A partition's retire port is timed at the top against the partition's
 ``hart_clk`` pin, which its registers follow by the partition's tree, 87 ps

@@ -33,7 +33,9 @@ switch $stage {
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib
 
 # The tree's latency to the registers of each clock, which the top's trunk
-# makes up for, is written beside the slow view once the tree is routed.
+# makes up for, is written beside the slow view once the tree is routed. It
+# is the midpoint between the earliest and the latest register, since the
+# top's skew limit spans both levels' registers.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
@@ -49,7 +51,7 @@ if {$corner eq "slow" && $stage ne "3_place"} {
   }
   set channel [open $::env(VIEW_DIR)/${design}_latency.txt w]
   foreach clock [lsort [dict keys $registers]] {
-    puts $channel [format "%s %.1f" $clock [clock_arrival [dict get $registers $clock]]]
+    puts $channel [format "%s %.1f" $clock [clock_midpoint [dict get $registers $clock]]]
   }
   close $channel
 }

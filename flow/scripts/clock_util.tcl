@@ -35,6 +35,13 @@ proc clock_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# the midpoint between the earliest and the latest of the given clock pins
+proc clock_midpoint {iterms} {
+  sta::worst_slack_cmd max
+  set arrivals [lmap iterm $iterms {pin_clock_arrival [$iterm getName]}]
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+}
+
 # the centre of the given pins, in um
 proc pins_centre {iterms} {
   set x 0.0

@@ -137,6 +137,15 @@ foreach entry $offsets {
       lassign [expr {$driver eq "NULL" ? [list $pins_x $pins_y] : [pins_centre [list $driver]]}] root_x root_y
       buffer_loads BUFx12f_ASAP7_75t_SL [$net getName] $pins \
         [list [expr {($pins_x + $root_x) / 2}] [expr {($pins_y + $root_y) / 2}]]
+      # Each macro pin gets a buffer of its own before the late steps are
+      # sized. Added afterwards, they took the shared wire's load off the
+      # branch and left the staging banks 201.5 ps early against -80 ps
+      # (run r17).
+      if {[llength $pins] > 1} {
+        foreach iterm $pins {
+          buffer_loads BUFx12f_ASAP7_75t_SL [[$iterm getNet] getName] [list $iterm] [pins_centre [list $iterm]]
+        }
+      }
       set branched 1
     }
     set measured [measured_offset $pins $base]

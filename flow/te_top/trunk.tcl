@@ -110,8 +110,12 @@ proc partition_arrivals {partition_pins part_latency} {
   return $arrivals
 }
 
-# partitions later than the top: delay the top's tree at its root
-set top_arrival [clock_arrival $top_registers]
+# Partitions later than the top: delay the top's tree at its root. The root
+# steps stop within 10 ps, less than the 15 ps that starts a delay at a
+# partition's pin, because a delay at the pin lengthens the top's share of
+# the insertion (a buffer at each pin left 279 to 295 ps against 270 ps in
+# run r17).
+set top_arrival [clock_midpoint $top_registers]
 set late [tcl::mathfunc::min {*}[dict values [partition_arrivals $partition_pins $part_latency]]]
 set root_loads {}
 foreach iterm [trace::loads [$block findNet $root_name]] {
@@ -119,11 +123,16 @@ foreach iterm [trace::loads [$block findNet $root_name]] {
     lappend root_loads $iterm
   }
 }
-for {set round 0} {$round < 12 && $late - $top_arrival > 15} {incr round} {
+puts [format "trunk: top registers at %.1f ps, earliest partition at %.1f ps" $top_arrival $late]
+for {set round 0} {$round < 12 && $late - $top_arrival > 10} {incr round} {
   set root [lindex $root_loads 0]
   buffer_loads BUFx4_ASAP7_75t_L [[$root getNet] getName] $root_loads [pins_centre $root_loads]
   estimate_parasitics -placement
-  set top_arrival [clock_arrival $top_registers]
+  set top_arrival [clock_midpoint $top_registers]
+  # the lighter root net speeds up the trunk too
+  set late [tcl::mathfunc::min {*}[dict values [partition_arrivals $partition_pins $part_latency]]]
+  puts [format "trunk: root delay %d, top registers at %.1f ps, earliest partition at %.1f ps" \
+    [expr {$round + 1}] $top_arrival $late]
 }
 
 # partitions earlier than the top: delay each at its pin
@@ -136,6 +145,7 @@ dict for {inst_name pins} $partition_pins {
     }
     buffer_loads BUFx4_ASAP7_75t_L [[$iterm getNet] getName] [list $iterm] [pin_location $iterm]
     estimate_parasitics -placement
+    puts [format "trunk: %s delayed at its pin, %.1f ps before the top" $inst_name [expr {$top_arrival - $arrival}]]
   }
 }
 
