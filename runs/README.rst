@@ -243,3 +243,14 @@ the last column.
      - 0 (router), drc pass
      - 4,608; 2,801
      - r17_clean_checkout.rst
+   * - r18
+     - bb5bbba, preview on r17's placement
+     - ``te_top``
+     - GDS (flow extraction)
+     - +20.7
+     - 0
+     - +7.8 (func and shift, FF)
+     - 0
+     - 0 (router)
+     -
+     - r18_top_clock_preview.rst
