@@ -5,8 +5,8 @@ Tuxford-TE is delivered as one hard block, ``te_top``, for each four-hart
 cluster. It contains four placed copies of the hardened partition ``te_part``
 and the four staging SRAMs. The behaviour at the ports is defined in
 *Tuxford-TE interface*, and the floorplan and clocking in *Tuxford-TE
-design*. Every figure below comes from run r17 (commit 5fdab96 for the layout, with the bump array of fdfa0e6), built
-by ``make signoff`` from an empty build folder, unless another run is named.
+design*. Every figure below comes from run r19 (commit bb5bbba), built by
+``make signoff`` from an empty build folder, unless another run is named.
 
 Hand-off views
 --------------
@@ -151,7 +151,7 @@ Each hart clock must reach the block as the divided clock itself, or its
 phase, because the retire port is timed against it. The hart clocks are
 asynchronous to each other and to ``enc_clk``.
 
-The insertion delay from each clock port, measured in run r17 at the top's
+The insertion delay from each clock port, measured in run r19 at the top's
 registers, inside a partition, and through both levels:
 
 .. list-table::
@@ -162,15 +162,15 @@ registers, inside a partition, and through both levels:
      - TT
      - FF
    * - ``enc_clk``, mean at the top's registers
-     - 454 ps
-     - 335 ps
-     - 269 ps
+     - 440 ps
+     - 324 ps
+     - 260 ps
    * - ``enc_clk``, mean at a partition's registers from its pin
      - 254 ps
      - 189 ps
      - 155 ps
    * - ``enc_clk``, port to the partitions' registers (latest)
-     - 551 to 568 ps
+     - 522 to 541 ps
      -
      -
    * - ``hartN_clk``, mean at the top (the lockup latch)
@@ -186,11 +186,11 @@ registers, inside a partition, and through both levels:
      -
      -
    * - ``scan_clk`` (shift), mean at the top's registers
-     - 781 ps
-     - 621 ps
-     - 531 ps
+     - 714 ps
+     - 563 ps
+     - 479 ps
 
-The top's figures are sign-off's means of run r17, the through-level
+The top's figures are sign-off's means of run r19, the through-level
 figures the project's clock check at SS. The hand-off constraints give the
 latency that each budget was measured against on their first line.
 
@@ -229,11 +229,11 @@ offsets, each counted against the mean arrival at the unscheduled
      - the write buffer's slots straight to the banks' write data, with no
        logic between; the banks need 50 ps of hold at every corner
 
-The routed partitions place the counter banks' read clocks at +33.2 ps and
-the cache's at +27.5 ps, within 25 ps of the schedule. The staging banks
-arrive 201.5 ps ahead of the top's mean, 121.5 ps off their offset, and the
-top's own registers spread from 274 to 512 ps, so ``enc_clk`` skew through
-both levels is 213.9 ps against 100 ps. This is an open item.
+The routed partitions place the counter banks' read clocks at +32.7 to
++32.8 ps and the cache's at +27.0 to +27.1 ps, and the staging banks arrive
+at -92.5 ps, each within 25 ps of the schedule. The ``enc_clk`` skew through
+both levels, less the offsets, is 93.6 ps, from partition 3's registers
+(541.0 ps) to the funnel's output registers (447.4 ps).
 
 Resets
 ------
@@ -326,15 +326,17 @@ own, and read the top's constraints of the mode. The project's
 Open items
 ----------
 
-``te_part`` is signed off. ``te_top`` is not, and these stay open
-(signoff/pending gives each with its cause):
+Both levels pass sign-off. Two of the project's own targets stay open
+(signoff/pending gives each with its cause), so the block as a whole is not
+signed off:
 
-* Shift-mode hold at FF, -2.5 ps on two AXI response input paths.
-* The ``enc_clk`` skew through both levels (213.9 ps against 100 ps) and
-  the top's share of the insertion (279.2 to 295.1 ps against the design
-  manual's 270 ps; the total of 567.7 ps meets 600 ps).
-* Flat timing: functional setup at SS -5.2 ps and shift-mode hold at FF
-  -16.3 ps on AXI input paths.
+* The top's share of the ``enc_clk`` insertion is 272.5 ps to the east
+  pair of partitions against the design manual's 270 ps (253.1 and 254.2 ps
+  to the west pair); the insertion through both levels is 541.0 ps against
+  600 ps.
+* Flat timing misses shift-mode hold at FF by 3.1 ps on the AXI response
+  inputs (``axi_bvalid`` to ``u_axi_master.error_id[0]``), which the top
+  alone meets by 8.2 ps. A flat run of the cluster sees this path.
 
 The kit gives the SRAMs a typical view only, so every timing figure through
 a macro is taken at SS with an extra 10% derate.

@@ -424,11 +424,14 @@ depth of the top's own tree.
 
 In run r17, with the macros clocked beside the leaf buffers, the partition's
 share fell to 272.5 ps and the top's rose to 279.2 to 295.1 ps, because the
-trunk delays each partition pin until the partition's registers line up
-with the top's own, whose tree reaches 512 ps. The insertion through both
-levels is 567.7 ps, within the specification's 600 ps, but the top's share
-misses the split above, which has already been re-derived once. It is an
-open item.
+trunk gave each partition pin a delay of its own. With the trunk aligned by
+the midpoints of both levels' registers and no delay at the pins (run r19),
+the partition's share is 268.5 ps and the top's 253.1 ps to the west pair
+and 272.5 ps to the east pair, whose trunk from the root in the central
+block is 19 ps longer, since each partition's ``enc_clk`` pin lies at the
+same place in it. The insertion through both levels is 541.0 ps, within the
+specification's 600 ps, but the east pair misses the split above, which has
+already been re-derived once. It is an open item.
 
 The predictor macros' ``rclk`` and ``wclk`` are clocked from the register
 tree. A late ``wclk`` would add insertion at the end partitions and cost hold

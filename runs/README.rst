@@ -254,3 +254,14 @@ the last column.
      - 0 (router)
      -
      - r18_top_clock_preview.rst
+   * - r19
+     - bb5bbba, clean checkout
+     - both
+     - GDS, full sign-off, release runs
+     - +9.7 (``te_part``), +20.7 (``te_top``)
+     - 0
+     - +6.2; ``te_top`` +7.5 (shift, FF)
+     - 0
+     - 0 (router), drc pass
+     - 4,608; 2,809
+     - r19_clean_checkout.rst
