@@ -56,9 +56,15 @@ Setup and hold were met in both modes at every corner: setup +20.7 ps at
 SS, hold +7.8 ps (function) and +7.5 ps (shift) at FF. The row came from
 run r17's shift-mode miss, which the new tree mended. The row was removed
 (commit 24a95db), the top's figures were written to ``runs/signoff.csv`` by
-a run with ``--record`` on this build, and both levels were then run with
-``--release`` on this build at the commit that carries both; their verdicts
-are in the README.
+a run with ``--record`` on this build (commit 20be8ff), and both levels
+were then run with ``--release`` on this build:
+
+::
+
+    SIGNOFF PASS te_part: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults                                 (commit 24a95db)
+    SIGNOFF PASS te_top: 30 passed; not applicable: frozen, antenna,
+      rebuilt, faults                                         (commit 20be8ff)
 
 .. list-table::
    :header-rows: 1

@@ -12,80 +12,88 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the routed top of run r17 (466 x 186.4 um): the four
+The picture is the routed top of run r19 (466 x 186.4 um): the four
 partitions along the south edge, the staging banks in the central block, the
 AXI and debug registers along the north edge and the keep-out at the
-north-east corner. The routed partition of the same run is in
+north-east corner. The routed partition, the same in runs r17 and r19, is in
 [runs/images/te_part_routed.png](runs/images/te_part_routed.png).
 
 ## Status
 
-The design is **not signed off**. `te_part` is signed off: `SIGNOFF PASS`
-in run r17, and again under the release bars. `te_top` is not: in run r17
-its sign-off is open on two shift-mode hold endpoints (-2.5 ps at FF), and
-the project's own clock check and flat timing fail (see the table). The RTL
-is frozen at commit 8eda0c6, which changed the top after the first freeze
-(5ac4b4e) because the bench found that four saturated harts overflowed
-their FIFOs above about 1.7 flits a cycle; the top now sustains one W beat
-per cycle (*Tuxford-TE design review*, items 16 to 19).
+The block is **not signed off** as a whole. Both levels pass `signoff`
+under the release bars on the build of run r19: `te_part` and `te_top`
+give `SIGNOFF PASS`. Two of the project's own targets are missed: the top's
+share of the `enc_clk` insertion (272.5 ps to the east pair of partitions
+against the design manual's 270 ps) and flat timing across the hierarchy
+(shift-mode hold at FF, -3.1 ps on the AXI response inputs, which the top
+alone meets by 8.2 ps). The RTL is frozen at commit 8eda0c6, which changed
+the top after the first freeze (5ac4b4e) because the bench found that four
+saturated harts overflowed their FIFOs above about 1.7 flits a cycle; the
+top now sustains one W beat per cycle (*Tuxford-TE design review*, items 16
+to 19).
 
-Run r17 is `make signoff` started from a clean checkout of commit 7488943
-with an empty build folder; the checkout was moved forward by top-level
-files while it ran, and the partition was built once from the empty folder.
-[runs/r17_clean_checkout.rst](runs/r17_clean_checkout.rst) lists each step.
+Run r19 is `make signoff` started from a clean checkout of commit bb5bbba
+with an empty build folder at eight threads, which ran through from 04:44
+to 07:22 without a stop. Its own verdict on `te_top` was `SIGNOFF FAIL` on
+one item only: a pending row under which nothing failed any more, left from
+run r17's shift-mode hold miss, which the new clock tree mended. The row was
+removed (commit 24a95db), the top's figures were recorded by a `--record`
+run on the same build (commit 20be8ff), and the release runs followed.
+[runs/r19_clean_checkout.rst](runs/r19_clean_checkout.rst) gives each step.
 Every miss stands in [signoff/pending](signoff/pending) with its figure and
 cause.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +16.4 ps (`te_top`) | r17 |
-| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +6.9 ps, shift -2.5 ps on 2 AXI response inputs (miss) | r17 |
-| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup -5.2 ps (miss), hold +27.2 ps; func FF setup +143.5 ps, hold +6.2 ps; shift SS hold +26.5 ps; shift FF hold -16.3 ps (miss) | r17 |
-| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 567.7 ps | r17 |
-| insertion split, top and partition | 270 ps and 330 ps (design manual) | 279.2 to 295.1 ps (miss) and 272.5 to 272.6 ps | r17 |
-| skew apart from the schedule | <= 100 ps | 213.9 ps on `enc_clk` (miss); 25.1 to 30.5 ps on the hart clocks, lockup latches counted | r17 |
-| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r17 |
-| routed tree against the schedule | within 25 ps | -6.8 and +7.5 ps in the partitions; -121.5 ps at the staging banks (miss) | r17 |
-| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r17 |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.53% | r17 |
-| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.83% (`te_top`) | r17 |
-| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r17 |
-| top channels | <= 12 um | 10.0 to 10.2 um | r17 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top with the east VSS bump column | r17 |
-| power at the workload, SS | (reported) | 48.56 mW a partition, 232.3 mW the whole block | r17 |
-| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r17 |
-| no control output unknown after reset | none | none at either level | r17 |
-| sustained W beats, sink always ready | >= 95% | 100% | r17 |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r17 |
-| dropped groups at peak (bench peak) | 0 | 0 | r17 |
-| W beats within a burst (bench burst) | 100% | 100% | r17 |
+| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +20.7 ps (`te_top`) | r19 |
+| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +7.8 ps, shift +7.5 ps | r19 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup +8.2 ps, hold +27.3 ps; func FF setup +143.5 ps, hold +6.2 ps; shift SS hold +27.3 ps; shift FF hold -3.1 ps (miss) | r19 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 541.0 ps | r19 |
+| insertion split, top and partition | 270 ps and 330 ps (design manual) | 253.1 to 272.5 ps (miss at `u_part2` and `u_part3`) and 268.4 to 268.5 ps | r19 |
+| skew apart from the schedule | <= 100 ps | 93.6 ps on `enc_clk`; 25.1 to 30.5 ps on the hart clocks, lockup latches counted | r19 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r19 |
+| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -12.5 ps at the staging banks | r19 |
+| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 26.2 ps (`te_top`) | r19 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.48% | r19 |
+| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.86% (`te_top`) | r19 |
+| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r19 |
+| top channels | <= 12 um | 10.0 to 10.2 um | r19 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r19 |
+| power at the workload, SS | (reported) | 48.56 mW a partition, 232.3 mW the whole block | r19 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r19 |
+| no control output unknown after reset | none | none at either level | r19 |
+| sustained W beats, sink always ready | >= 95% | 100% | r19 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r19 |
+| dropped groups at peak (bench peak) | 0 | 0 | r19 |
+| W beats within a burst (bench burst) | 100% | 100% | r19 |
 
 The measured figures of each level's `signoff` run are kept in
-`runs/signoff.csv`. CI (`make ci`) passed from a clean clone of commit
-f426be2 with an empty home in 12 minutes, with the bench running beside the
-flow steps (bc6c75f took 820 s while run r17 shared the machine).
+`runs/signoff.csv`. The bad case of each of the project's checks was run on
+the same build after `make signoff` ended, and each was refused. CI
+(`make ci`) passed from a clean clone of commit bb5bbba with an empty home
+in 912 s, beside run r19.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. Its build inputs are those of commit 5fdab96,
-which run r17 built, with the east VSS bump column of the top's sign-off
-configuration (fdfa0e6); the tagged commit adds only records and documents.
-The release runs of `signoff run --release` on that build:
+Release 1.1 is tagged `v1.1`. Its build inputs are those of commit
+bb5bbba, which run r19 built; the later commits up to the tag add the
+pending list, the recorded figures and documents. The release runs of
+`signoff run --release` on that build:
 
 | level | verdict | what is open |
 |---|---|---|
-| `te_part` | `SIGNOFF PASS` (commit 5fdab96) | nothing |
-| `te_top` | `SIGNOFF FAIL` under the release bars (commit c21f78a): 29 passed, failed slack | shift-mode hold at FF, -2.5 ps on two AXI response input paths, which the release bars fail as an open item; the static drop passed at 2.42% VDD and 1.97% VSS |
+| `te_part` | `SIGNOFF PASS` (commit 24a95db, the same inputs) | nothing |
+| `te_top` | `SIGNOFF PASS` (commit 20be8ff) | nothing |
 
-The block is therefore released **not signed off**, from its best routed
-database, with these items open as well, each in
-[signoff/pending](signoff/pending): the `enc_clk` skew through both levels
-(213.9 ps against 100 ps), the top's share of the insertion (279.2 to
-295.1 ps against 270 ps) and flat timing (functional setup -5.2 ps at SS
-and shift-mode hold -16.3 ps at FF on AXI input paths). The hand-off views
-of both levels are built by `make handoff` from this build; their stand-alone constraints name run
-r17 on their first line and passed their own check. The integration notes
-are in *Tuxford-TE integration notes*.
+The block is released **not signed off** as a whole, because of the two
+project targets above, each in [signoff/pending](signoff/pending). The
+hand-off views of both levels are built by `make handoff` from this build;
+their stand-alone constraints name commit bb5bbba on their first line and
+passed their own check. The integration notes are in *Tuxford-TE
+integration notes*.
+
+Release 1.0 (tag `v1.0`, commit f426be2) was cut from run r17's build, on
+which `te_top` failed the release bars on shift-mode hold at FF (-2.5 ps).
 
 ## Tools
 
