@@ -87,7 +87,7 @@ STAMP_top-place = $(TOP_SDC) flow/te_top/config.mk flow/te_top/place_post.tcl fl
 STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow/scripts/clock_post.tcl \
   flow/scripts/clock_util.tcl flow/scripts/skew.tcl flow/te_top/trunk.tcl flow/scripts/scan_reorder.tcl constraints/te_top_skew.csv \
   $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl flow/te_top/scan_clock.tcl
-STAMP_top-grt = flow/te_top/finish.mk
+STAMP_top-grt = $(TOP_SDC) flow/te_top/finish.mk flow/te_top/port_hold.tcl
 STAMP_top-route = flow/te_top/finish.mk
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
 STAMP_top-abstract = $(TOP_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
@@ -180,6 +180,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/te_part_s
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 	$(TOP_FINISH) do-5_1_grt
+	cp constraints/te_top_func.sdc $(TOP_RESULTS)/5_func.sdc
+	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/5_shift.sdc
+	for step in func shift; do \
+	  $(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/te_top/port_hold.tcl PORT_HOLD_STEP=$$step \
+	    RUN_LOG_NAME_STEM=5_1_port_hold_$$step > /dev/null || exit 1; \
+	done
+	grep "^port_hold" $(TOP_LOGS)/5_1_port_hold_shift.log
 
 top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha

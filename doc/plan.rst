@@ -587,7 +587,17 @@ the chains of the top.
 The top's flow also repairs hold in shift mode after the tree, against the
 shift constraints that sign-off reads, and marks those buffers so that the
 functional repair after global routing keeps them. Without that, three
-inputs missed shift-mode hold at FF by 5.5 ps (run r12).
+inputs missed shift-mode hold at FF by 5.5 ps (run r12). The functional
+setup repair at global routing then speeds up the AXI inputs, and the AXI
+response inputs read -4.3 ps of shift-mode hold at FF at global routing
+(run r18). After global routing, each endpoint of a path from an input port
+with less than 10 ps of shift-mode hold at FF gets a delay cell at its data
+pin, sized by measurement, unless its functional setup slack is below
+60 ps. A cell at the endpoint leaves the port's other paths as they are,
+where ``axi_wready`` to the W data registers binds functional setup. The
+10 ps stand against global routing's parasitics, which read these paths
+12.5 ps worse than the routed wires, while flat timing reads them 11.3 ps
+worse than the top alone.
 
 Crossings
 ~~~~~~~~~

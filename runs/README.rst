@@ -265,3 +265,14 @@ the last column.
      - 0 (router), drc pass
      - 4,608; 2,809
      - r19_clean_checkout.rst
+   * - r20
+     - after 7b24d40, preview on r19's global routing
+     - ``te_top``
+     - GDS (flow extraction)
+     - +25.8
+     - 0
+     - +6.7 (func and shift, FF)
+     - 0
+     - 0 (router)
+     -
+     - r20_port_hold_preview.rst

@@ -25,6 +25,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # tree and after global routing keep 40% in hand.
 export SLEW_MARGIN = 40
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
+# Paths from input ports keep 10 ps of shift-mode hold at global routing,
+# whose parasitics read the AXI response inputs 12.5 ps worse than the routed
+# wires; flat timing reads them 11.3 ps worse than the top alone (run r18).
+export PORT_HOLD_MARGIN = 10
+export PORT_HOLD_SETUP_GUARD = 60
 
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/te_part_typical.lib

@@ -92,6 +92,13 @@ their stand-alone constraints name commit bb5bbba on their first line and
 passed their own check. The integration notes are in *Tuxford-TE
 integration notes*.
 
+After the release, the top's flow gained a shift-mode hold step on the
+paths from input ports after global routing (`flow/te_top/port_hold.tcl`).
+On run r19's global-routed database it took flat timing's shift-mode hold
+at FF from -3.1 ps to +3.1 ps (preview run r20, flow parasitics for the
+top). It has not yet been built from a clean checkout, and the figures
+above do not include it.
+
 Release 1.0 (tag `v1.0`, commit f426be2) was cut from run r17's build, on
 which `te_top` failed the release bars on shift-mode hold at FF (-2.5 ps).
 
