@@ -531,6 +531,11 @@ to 657 ps (run r12).
        and the read data gain time into the read-ahead registers
 
 At the top, the test clock muxes stand at their clock ports on SLVT cells.
+The tree builder moves the one mux that drives a tree, the encoder clock's,
+to the middle of its sinks in the central block, 118 um from the ``enc_clk``
+port; the port's driving cell took 55.8 ps on that wire at SS, with 121 ps
+of slew at the mux (run r19), so the trunk step puts a strong buffer at the
+port.
 ``scan_clk`` reaches them from the west edge through a branch of strong
 repeaters to each mux, built after the tree in place of the placer's slow
 buffers: sign-off times the shift mode's ports against a register at the
@@ -539,8 +544,12 @@ path each way came off the inputs' hold (run r16). The staging banks'
 pin buffers also keep the slew in bounds, since one buffer driving all four
 read 461 ps at SS (run r16).
 The partitions' ``enc_clk`` pins are taken off the tree and fed by a trunk
-of their own: a driver at the root, one buffer for each pair of partitions
-and one at each pin, with a repeater every 70 um. The trunk then delays the
+of their own: a driver at the root, a fork midway between the two pairs of
+partitions, one buffer for each pair and one at each pin, with a repeater
+every 70 um. Each partition's pin lies at the same place in it, 70.5 um from
+its west edge, so from a root in the central block the east pair's trunk was
+47 um longer and came 19 ps later (run r19); from the fork both pairs have
+the same length. The trunk then delays the
 root of the top's own tree, or a partition's pin, until the midpoint between
 the partitions' earliest and latest registers lines up with that of the
 top's registers. A partition's registers follow its pin by the routed
@@ -591,13 +600,17 @@ inputs missed shift-mode hold at FF by 5.5 ps (run r12). The functional
 setup repair at global routing then speeds up the AXI inputs, and the AXI
 response inputs read -4.3 ps of shift-mode hold at FF at global routing
 (run r18). After global routing, each endpoint of a path from an input port
-with less than 10 ps of shift-mode hold at FF gets a delay cell at its data
-pin, sized by measurement, unless its functional setup slack is below
-60 ps. A cell at the endpoint leaves the port's other paths as they are,
-where ``axi_wready`` to the W data registers binds functional setup. The
-10 ps stand against global routing's parasitics, which read these paths
-12.5 ps worse than the routed wires, while flat timing reads them 11.3 ps
-worse than the top alone.
+with less than 25 ps of shift-mode hold at either corner gets a delay cell
+at its data pin, sized by measurement, unless its functional setup slack is
+below 60 ps. A cell at the endpoint leaves the port's other paths as they
+are, where ``axi_wready`` to the W data registers binds functional setup.
+The 25 ps stand against global routing's parasitics, which read these paths
+12.5 ps worse than the routed wires, and against flat timing, which reads
+them 11.3 ps worse than the top alone (run r18): flat timing measures the
+ports from the mean over both levels' registers, and in shift mode the
+partitions' hart registers come early. With 10 ps kept, flat timing read
+-2.9 ps at SS from ``scan_in[16]`` to a staging-buffer slot (preview run
+r21).
 
 Crossings
 ~~~~~~~~~

@@ -27,6 +27,9 @@ puts "clock_pre: [llength $::macro_clock_pins] macro clock pins taken off the tr
 
 # Each test clock mux stands at its functional clock port, on SLVT cells, so
 # that the port sees one gate and the root of the tree starts at the edge.
+# The tree builder then moves a mux that drives a tree of its own, the
+# encoder clock's at the top, to the middle of its sinks; the top's trunk
+# puts a buffer at that port.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -25,10 +25,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # tree and after global routing keep 40% in hand.
 export SLEW_MARGIN = 40
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
-# Paths from input ports keep 10 ps of shift-mode hold at global routing,
+# Paths from input ports keep 25 ps of shift-mode hold at global routing,
 # whose parasitics read the AXI response inputs 12.5 ps worse than the routed
 # wires; flat timing reads them 11.3 ps worse than the top alone (run r18).
-export PORT_HOLD_MARGIN = 10
+# Flat timing measures the ports from the mean over both levels' registers,
+# and in shift mode the partitions' hart registers come early: with 10 ps
+# kept here, scan_in[16] to a staging-buffer slot read -2.9 ps at SS in flat
+# timing (preview run r21).
+export PORT_HOLD_MARGIN = 25
 export PORT_HOLD_SETUP_GUARD = 60
 
 # views

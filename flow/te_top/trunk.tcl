@@ -48,6 +48,20 @@ foreach inst [$block getInsts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The encoder clock's port. The tree builder moves the test clock mux, which
+# drives the root, to the middle of its sinks, 118 um from the enc_clk port,
+# and the port's driving cell then took 55.8 ps at SS on that wire, with
+# 121 ps of slew at the mux (run r19). A strong buffer at the port drives it.
+set clock_port [$block findBTerm enc_clk]
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_x [expr {max([$core xMin] + 2 * $dbu, min([$core xMax] - 2 * $dbu, ([$port_box xMin] + [$port_box xMax]) / 2))}]
+set port_y [expr {max([$core yMin] + $dbu, min([$core yMax] - $dbu, [$port_box yMin]))}]
+set port_buffer [buffer_loads BUFx12f_ASAP7_75t_SL [[$clock_port getNet] getName] [trace::loads [$clock_port getNet]] \
+  [list [expr {double($port_x) / $dbu}] [expr {double($port_y) / $dbu}]]]
+puts "trunk: [$port_buffer getName] at the enc_clk port"
+
 # The trunk: a driver at the root, one buffer for each pair of partitions
 # between their pins, and one at each partition's enc_clk pin.
 proc pin_location {iterm} {
@@ -85,8 +99,22 @@ set box [$root_driver getBBox]
 set dbu [$block getDbUnitsPerMicron]
 set root_location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 buffer_loads BUFx12f_ASAP7_75t_SL $root_name $enc_pins $root_location
-foreach pair [list [lrange [lsort -dictionary [dict keys $partition_pins]] 0 1] \
-                   [lrange [lsort -dictionary [dict keys $partition_pins]] 2 3]] {
+# The root stands in the central block, where the tree builder puts the mux,
+# and each partition's enc_clk pin at the same place in it, 70.5 um from its
+# west edge. From the root, the east pair's trunk was 47 um longer and came
+# 19 ps later (run r19). A fork midway between the two pairs' centres gives
+# both pairs the same length of trunk.
+set pairs [list [lrange [lsort -dictionary [dict keys $partition_pins]] 0 1] \
+                [lrange [lsort -dictionary [dict keys $partition_pins]] 2 3]]
+set centres {}
+foreach pair $pairs {
+  lappend centres [pins_centre [lmap inst_name $pair {dict get $partition_pins $inst_name enc_clk}]]
+}
+lassign $centres west east
+set fork [buffer_loads BUFx12f_ASAP7_75t_SL [[[lindex $enc_pins 0] getNet] getName] $enc_pins \
+  [list [expr {([lindex $west 0] + [lindex $east 0]) / 2}] [expr {([lindex $west 1] + [lindex $east 1]) / 2 + 2.0}]]]
+split_segment [$fork findITerm A]
+foreach pair $pairs {
   set pair_pins {}
   foreach inst_name $pair {
     lappend pair_pins [dict get $partition_pins $inst_name enc_clk]
