@@ -429,9 +429,12 @@ the midpoints of both levels' registers and no delay at the pins (run r19),
 the partition's share is 268.5 ps and the top's 253.1 ps to the west pair
 and 272.5 ps to the east pair, whose trunk from the root in the central
 block is 19 ps longer, since each partition's ``enc_clk`` pin lies at the
-same place in it. The insertion through both levels is 541.0 ps, within the
-specification's 600 ps, but the east pair misses the split above, which has
-already been re-derived once. It is an open item.
+same place in it. The insertion through both levels was 541.0 ps, within
+the specification's 600 ps, but the east pair missed the split above, which
+had already been re-derived once. With a buffer at the ``enc_clk`` port and
+a fork in the trunk midway between the pairs (run r22), the top's share is
+258.9 to 263.3 ps, the partition's 268.4 to 268.5 ps and the insertion
+531.7 ps, and the split above holds.
 
 The predictor macros' ``rclk`` and ``wclk`` are clocked from the register
 tree. A late ``wclk`` would add insertion at the end partitions and cost hold

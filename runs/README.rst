@@ -276,3 +276,25 @@ the last column.
      - 0 (router)
      -
      - r20_port_hold_preview.rst
+   * - r21
+     - 0960f95 and before it, previews on r19's placement
+     - ``te_top``
+     - final stage, flow extraction (trial 1 stopped at global routing)
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - r21_top_trunk_preview.rst
+   * - r22
+     - 0960f95, clean checkout
+     - both
+     - GDS, full sign-off
+     - +9.7 (``te_part``), +5.4 (``te_top``)
+     - 0
+     - +6.2; ``te_top`` +8.8 (func and shift, FF)
+     - 0
+     - 0 (router), drc pass
+     - 4,608; 2,812
+     - r22_clean_checkout.rst

@@ -12,66 +12,68 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the routed top of run r19 (466 x 186.4 um): the four
+The picture is the routed top of run r22 (466 x 186.4 um): the four
 partitions along the south edge, the staging banks in the central block, the
 AXI and debug registers along the north edge and the keep-out at the
-north-east corner. The routed partition, the same in runs r17 and r19, is in
+north-east corner. The routed partition, the same in runs r17, r19 and r22, is in
 [runs/images/te_part_routed.png](runs/images/te_part_routed.png).
 
 ## Status
 
-The block is **not signed off** as a whole. Both levels pass `signoff`
-under the release bars on the build of run r19: `te_part` and `te_top`
-give `SIGNOFF PASS`. Two of the project's own targets are missed: the top's
-share of the `enc_clk` insertion (272.5 ps to the east pair of partitions
-against the design manual's 270 ps) and flat timing across the hierarchy
-(shift-mode hold at FF, -3.1 ps on the AXI response inputs, which the top
-alone meets by 8.2 ps). The RTL is frozen at commit 8eda0c6, which changed
-the top after the first freeze (5ac4b4e) because the bench found that four
-saturated harts overflowed their FIFOs above about 1.7 flits a cycle; the
-top now sustains one W beat per cycle (*Tuxford-TE design review*, items 16
-to 19).
+The block is **not signed off**. Run r22, the latest `make signoff` from a
+clean checkout (commit 0960f95, empty build folder, eight threads, 10:30 to
+14:13 without a stop), gave `SIGNOFF PASS` for `te_part` and
+`SIGNOFF FAIL` for `te_top` on one item: eight data pins over the 320 ps
+slew limit (400.7 ps at worst), the funnel's slot registers on two nets
+that a partition's output drives with no buffer at the top. Of the
+project's own checks, flat timing across the hierarchy misses in two
+sessions: functional setup at SS by 1.7 ps (`axi_wready` to the W data
+registers) and shift-mode hold at SS by 2.3 ps (`scan_in[16]` to the head
+of a top chain). The top's clock tree now meets the design manual's split
+of the `enc_clk` insertion, which run r19 missed: a buffer at the
+`enc_clk` port and a fork midway between the two pairs of partitions
+(commit 0960f95, previews in run r21). Each miss stands in
+[signoff/pending](signoff/pending) with its figure and cause, and
+[runs/r22_clean_checkout.rst](runs/r22_clean_checkout.rst) gives each step.
+Release 1.1 (below) was cut from run r19, on which both levels passed
+`signoff` under the release bars.
 
-Run r19 is `make signoff` started from a clean checkout of commit bb5bbba
-with an empty build folder at eight threads, which ran through from 04:44
-to 07:22 without a stop. Its own verdict on `te_top` was `SIGNOFF FAIL` on
-one item only: a pending row under which nothing failed any more, left from
-run r17's shift-mode hold miss, which the new clock tree mended. The row was
-removed (commit 24a95db), the top's figures were recorded by a `--record`
-run on the same build (commit 20be8ff), and the release runs followed.
-[runs/r19_clean_checkout.rst](runs/r19_clean_checkout.rst) gives each step.
-Every miss stands in [signoff/pending](signoff/pending) with its figure and
-cause.
+The RTL is frozen at commit 8eda0c6, which changed the top after the first
+freeze (5ac4b4e) because the bench found that four saturated harts
+overflowed their FIFOs above about 1.7 flits a cycle; the top now sustains
+one W beat per cycle (*Tuxford-TE design review*, items 16 to 19).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +20.7 ps (`te_top`) | r19 |
-| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +7.8 ps, shift +7.5 ps | r19 |
-| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup +8.2 ps, hold +27.3 ps; func FF setup +143.5 ps, hold +6.2 ps; shift SS hold +27.3 ps; shift FF hold -3.1 ps (miss) | r19 |
-| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 541.0 ps | r19 |
-| insertion split, top and partition | 270 ps and 330 ps (design manual) | 253.1 to 272.5 ps (miss at `u_part2` and `u_part3`) and 268.4 to 268.5 ps | r19 |
-| skew apart from the schedule | <= 100 ps | 93.6 ps on `enc_clk`; 25.1 to 30.5 ps on the hart clocks, lockup latches counted | r19 |
-| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r19 |
-| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -12.5 ps at the staging banks | r19 |
-| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 26.2 ps (`te_top`) | r19 |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.48% | r19 |
-| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.86% (`te_top`) | r19 |
-| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r19 |
-| top channels | <= 12 um | 10.0 to 10.2 um | r19 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r19 |
-| power at the workload, SS | (reported) | 48.56 mW a partition, 232.3 mW the whole block | r19 |
-| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r19 |
-| no control output unknown after reset | none | none at either level | r19 |
-| sustained W beats, sink always ready | >= 95% | 100% | r19 |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r19 |
-| dropped groups at peak (bench peak) | 0 | 0 | r19 |
-| W beats within a burst (bench burst) | 100% | 100% | r19 |
+| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +5.4 ps (`te_top`) | r22 |
+| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +8.8 ps, shift +8.8 ps | r22 |
+| slew at every pin, each corner | <= 320 ps | `te_part` met; `te_top` 8 pins over, 400.7 ps at worst (miss) | r22 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup -1.7 ps (miss), hold +27.3 ps; func FF setup +143.9 ps, hold +6.2 ps; shift SS hold -2.3 ps (miss); shift FF hold +6.2 ps | r22 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 531.7 ps | r22 |
+| insertion split, top and partition | 270 ps and 330 ps (design manual) | 258.9 to 263.3 ps and 268.4 to 268.5 ps | r22 |
+| skew apart from the schedule | <= 100 ps | 82.9 ps on `enc_clk`; 25.8 to 31.2 ps on the hart clocks, lockup latches counted | r22 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r22 |
+| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -1.0 ps at the staging banks | r22 |
+| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r22 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.50% | r22 |
+| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.78% (`te_top`) | r22 |
+| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r22 |
+| top channels | <= 12 um | 10.0 to 10.2 um | r22 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r22 |
+| power at the workload, SS | (reported) | 48.56 mW a partition, 232.4 mW the whole block | r22 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r22 |
+| no control output unknown after reset | none | none at either level | r22 |
+| sustained W beats, sink always ready | >= 95% | 100% | r22 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r22 |
+| dropped groups at peak (bench peak) | 0 | 0 | r22 |
+| W beats within a burst (bench burst) | 100% | 100% | r22 |
 
 The measured figures of each level's `signoff` run are kept in
-`runs/signoff.csv`. The bad case of each of the project's checks was run on
-the same build after `make signoff` ended, and each was refused. CI
-(`make ci`) passed from a clean clone of commit bb5bbba with an empty home
-in 912 s, beside run r19.
+`runs/signoff.csv`; they are run r19's, which run r22's record check read
+within its bounds. The bad cases of the project's checks were last run on
+run r19's build, where each was refused; the checks have not changed since.
+CI (`make ci`) passed from a clean clone with an empty home in 912 s beside
+run r19 and in 588 s on commit b2c3613.
 
 ## Releases
 
@@ -93,11 +95,12 @@ passed their own check. The integration notes are in *Tuxford-TE
 integration notes*.
 
 After the release, the top's flow gained a shift-mode hold step on the
-paths from input ports after global routing (`flow/te_top/port_hold.tcl`).
-On run r19's global-routed database it took flat timing's shift-mode hold
-at FF from -3.1 ps to +3.1 ps (preview run r20, flow parasitics for the
-top). It has not yet been built from a clean checkout, and the figures
-above do not include it.
+paths from input ports after global routing (`flow/te_top/port_hold.tcl`),
+a buffer at the `enc_clk` port and a fork in the partitions' trunk
+(`flow/te_top/trunk.tcl`). Run r22 built them from a clean checkout: they
+close the insertion split and flat shift-mode hold at FF, but that build
+misses the slew limit at the top and flat timing at SS (Status, above), so
+no release was cut from it.
 
 Release 1.0 (tag `v1.0`, commit f426be2) was cut from run r17's build, on
 which `te_top` failed the release bars on shift-mode hold at FF (-2.5 ps).
