@@ -87,8 +87,10 @@ pending list, the recorded figures and documents. The release runs of
 | `te_part` | `SIGNOFF PASS` (commit 24a95db, the same inputs) | nothing |
 | `te_top` | `SIGNOFF PASS` (commit 20be8ff) | nothing |
 
-The block is released **not signed off** as a whole, because of the two
-project targets above, each in [signoff/pending](signoff/pending). The
+The block is released **not signed off** as a whole, because run r19
+missed two of the project's targets: the top's share of the `enc_clk`
+insertion (272.5 ps to the east pair of partitions against 270 ps) and flat
+shift-mode hold at FF (-3.1 ps on the AXI response inputs). The
 hand-off views of both levels are built by `make handoff` from this build;
 their stand-alone constraints name commit bb5bbba on their first line and
 passed their own check. The integration notes are in *Tuxford-TE
