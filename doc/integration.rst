@@ -327,7 +327,7 @@ Open items
 ----------
 
 Both levels pass sign-off. Two of the project's own targets stay open
-(signoff/pending gives each with its cause), so the block as a whole is not
+in run r19, from which release 1.1 was cut, so the block as a whole is not
 signed off:
 
 * The top's share of the ``enc_clk`` insertion is 272.5 ps to the east
