@@ -33,7 +33,8 @@ set slvt_limit 32.0
 # cells
 # Fill and decap cells are both CORE SPACER in the kit and are left out with
 # taps and macros. repair_timing names each hold buffer that it inserts
-# hold<N>, and the name stays when the buffer is resized later.
+# hold<N>, and the name stays when the buffer is resized later. The top's own
+# delay cells for hold on paths from its inputs are named port_hold<N>.
 set excluded {}
 set cells 0
 set area 0.0
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
   set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr cells
   set area [expr {$area + $size}]
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^(port_)?hold\d+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $size}]
   }
