@@ -34,7 +34,7 @@ TOP_FINISH = $(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/te_top/finish.mk WORK_HOME=$(
 
 .PHONY: all part top part-synth part-floorplan part-gp part-place part-cts part-grt part-route \
   part-final part-abstract part-placed-abstract part-report \
-  top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-eco top-final top-abstract top-report handoff flow-check check-floorplan \
+  top-synth top-floorplan top-pins top-place top-cts top-grt top-route top-final top-abstract top-report handoff flow-check check-floorplan \
   check-floorplan-top check-pins-top check-floorplan-bad check-floorplan-top-bad \
   check-floorplan-top-outline-bad check-floorplan-top-keepout-bad check-pins-top-early \
   bench early ci ci-flow signoff signoff-part signoff-top clean FORCE
@@ -89,7 +89,6 @@ STAMP_top-cts = $(TOP_SDC) flow/te_top/finish.mk flow/scripts/clock_pre.tcl flow
   $(TOP_PART_VIEWS)/te_part_latency.txt flow/scripts/shift_hold.tcl flow/te_top/scan_clock.tcl
 STAMP_top-grt = $(TOP_SDC) flow/te_top/finish.mk flow/te_top/port_hold.tcl flow/te_top/hold_cells.tcl
 STAMP_top-route = flow/te_top/finish.mk
-STAMP_top-eco = $(TOP_SDC) flow/te_top/finish.mk flow/te_top/eco.tcl flow/te_top/hold_cells.tcl
 STAMP_top-final = flow/te_top/finish.mk flow/te_top/layer_rc.tcl flow/scripts/final.tcl $(PART_RESULTS)/6_final.gds
 STAMP_top-abstract = $(TOP_SDC) flow/scripts/abstract.tcl flow/scripts/clock_util.tcl
 
@@ -178,32 +177,20 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_PART_VIEWS)/te_part_s
 	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/4_shift.sdc
 	$(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
-# A script that runs once in each mode, functional first, and reports
-# its edits from the shift session.
-define mode_sessions
-	cp constraints/te_top_func.sdc $(TOP_RESULTS)/5_func.sdc
-	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/5_shift.sdc
-	for step in func shift; do \
-	  $(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/te_top/$(1).tcl $(2)=$$step \
-	    RUN_LOG_NAME_STEM=$(3)_$$step > /dev/null || exit 1; \
-	done
-	grep "^port_hold\|^eco" $(TOP_LOGS)/$(3)_shift.log
-endef
-
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(STAMPS)/top-grt.sha
 	$(TOP_FINISH) do-5_1_grt
-	$(call mode_sessions,port_hold,PORT_HOLD_STEP,5_1_port_hold)
+	cp constraints/te_top_func.sdc $(TOP_RESULTS)/5_func.sdc
+	cp constraints/te_top_shift.sdc $(TOP_RESULTS)/5_shift.sdc
+	for step in func shift; do \
+	  $(TOP_FINISH) run RUN_SCRIPT=$(PROJECT)/flow/te_top/port_hold.tcl PORT_HOLD_STEP=$$step \
+	    RUN_LOG_NAME_STEM=5_1_port_hold_$$step > /dev/null || exit 1; \
+	done
+	grep "^port_hold" $(TOP_LOGS)/5_1_port_hold_shift.log
 
-top-route: $(TOP_RESULTS)/5_2_route.odb
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
-	$(TOP_FINISH) do-5_2_route
-
-# repairs on the routed top, which also places the fill
-top-eco: $(TOP_RESULTS)/5_route.odb
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route.odb $(STAMPS)/top-eco.sha
-	$(call mode_sessions,eco,ECO_STEP,5_4_eco)
-	$(TOP_FINISH) do-5_route do-5_route.sdc
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(STAMPS)/top-route.sha
+	$(TOP_FINISH) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(PART_RESULTS)/6_final.gds $(STAMPS)/top-final.sha

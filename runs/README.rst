@@ -298,3 +298,14 @@ the last column.
      - 0 (router), drc pass
      - 4,608; 2,812
      - r22_clean_checkout.rst
+   * - r23
+     - ed77497, on r22's routed top
+     - ``te_top``
+     - detailed routing of the ECO, stopped in iteration 0
+     -
+     -
+     -
+     -
+     - 424,636 at 60% of iteration 0
+     -
+     - r23_routed_eco_trial.rst

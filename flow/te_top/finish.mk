@@ -34,13 +34,11 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
 # timing (preview run r21).
 export PORT_HOLD_MARGIN = 25
 export PORT_HOLD_SETUP_GUARD = 60
-# The ECO on the routed top reads extracted wires, so its slew margin is
-# small. In shift mode flat timing put the inputs' reference 62.9 ps earlier
-# than the top alone at SS and about 8 ps earlier at FF (run r22), so the
-# ECO keeps 80 ps of hold on paths from inputs at SS and 25 ps at FF.
-export ECO_SLEW_MARGIN = 10
-export SHIFT_INPUT_HOLD_MARGIN_SLOW = 80
-export SHIFT_INPUT_HOLD_MARGIN_FAST = 25
+# In shift mode flat timing put the inputs' reference 62.9 ps before the top's
+# own at SS (run r22). Global routing read scan_in[16] to its slot at
+# +82.4 ps (run r21, trial 4), and sign-off +60.6 ps on the routed wires (run
+# r22), so the paths from inputs keep 100 ps at SS.
+export PORT_HOLD_MARGIN_SS = 100
 
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/te_part_typical.lib

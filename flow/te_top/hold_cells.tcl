@@ -38,11 +38,8 @@ proc port_hold_misses {margin args} {
   return $misses
 }
 
-# hold slack at a pin, in one scene or, with none named, over all
+# hold slack at a pin in one scene
 proc hold_slack {pin scene} {
-  if {$scene eq ""} {
-    return [get_property [get_pins $pin] slack_min]
-  }
   set worst 1e30
   foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay min -scenes $scene \
                       -group_path_count 1 -endpoint_path_count 1] {
@@ -54,7 +51,9 @@ proc hold_slack {pin scene} {
 # A delay cell at each short endpoint's data pin leaves the port's other
 # paths as they are. Each miss names its endpoint, its start and how short
 # it is in each scene. An endpoint whose functional setup slack is below the
-# guard is only reported.
+# guard is only reported. Where the largest cell is not enough, a second
+# and a third are chained ahead of it, while the delay added at SS leaves
+# 20 ps of functional setup slack.
 proc add_delay_cells {misses setup guard} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -66,32 +65,59 @@ proc add_delay_cells {misses setup guard} {
       puts [format "port_hold: %s from %s left short (%s), setup slack %.1f ps" $pin $start $shorts $slack_setup]
       continue
     }
+    set budget [expr {$slack_setup - 20.0}]
     set load [get_pins $pin]
-    set before [dict create]
+    set before [dict create slow [hold_slack $pin slow]]
     dict for {scene short} $shorts {
       dict set before $scene [hold_slack $pin $scene]
     }
     set box [[sta::sta_to_db_inst [get_cells -of_objects $load]] getBBox]
-    set buffer [insert_buffer -load_pins $load -buffer_cell [lindex $::delay_cells 0] -buffer_name port_hold \
-      -net_name port_hold_net -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]]
-    foreach cell [concat [lrange $::delay_cells 1 end] {{}}] {
-      set gained {}
-      set enough 1
-      dict for {scene short} $shorts {
-        set gain [expr {[hold_slack $pin $scene] - [dict get $before $scene]}]
-        lappend gained [format "%s %.1f ps short, %.1f ps gained" [expr {$scene eq "" ? "all" : $scene}] $short $gain]
-        if {$gain < $short} {
-          set enough 0
-        }
-      }
-      if {$enough || $cell eq ""} {
+    set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+    set chain {}
+    set first_gain ""
+    set done 0
+    while {!$done && [llength $chain] < 3} {
+      set slow_gain [expr {[hold_slack $pin slow] - [dict get $before slow]}]
+      if {[llength $chain] && $slow_gain + $first_gain > $budget} {
         break
       }
-      replace_cell $buffer $cell
+      set buffer [insert_buffer -load_pins $load -buffer_cell [lindex $::delay_cells 0] -buffer_name port_hold \
+        -net_name port_hold_net -location $location]
+      lappend chain $buffer
+      if {$first_gain eq ""} {
+        set first_gain [expr {[hold_slack $pin slow] - [dict get $before slow]}]
+      }
+      foreach cell [concat [lrange $::delay_cells 1 end] {{}}] {
+        set done 1
+        dict for {scene short} $shorts {
+          if {[hold_slack $pin $scene] - [dict get $before $scene] < $short} {
+            set done 0
+          }
+        }
+        if {$done || $cell eq ""} {
+          break
+        }
+        set previous [get_property $buffer ref_name]
+        replace_cell $buffer $cell
+        if {[hold_slack $pin slow] - [dict get $before slow] > $budget} {
+          replace_cell $buffer $previous
+          set done 1
+          break
+        }
+      }
     }
-    puts [format "port_hold: %s %s at %s from %s, %s" [get_full_name $buffer] \
-      [get_property $buffer ref_name] $pin $start [join $gained {, }]]
-    incr added
+    set names {}
+    foreach buffer $chain {
+      lappend names "[get_full_name $buffer] [get_property $buffer ref_name]"
+    }
+    set gained {}
+    dict for {scene short} $shorts {
+      lappend gained [format "%s %.1f ps short, %.1f ps gained" $scene $short \
+        [expr {[hold_slack $pin $scene] - [dict get $before $scene]}]]
+    }
+    puts [format "port_hold: %s at %s from %s, %s, setup slack %.1f ps" [join $names {, }] \
+      $pin $start [join $gained {, }] $slack_setup]
+    incr added [llength $chain]
   }
   return $added
 }
