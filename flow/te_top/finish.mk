@@ -39,6 +39,10 @@ export PORT_HOLD_SETUP_GUARD = 60
 # +82.4 ps (run r21, trial 4), and sign-off +60.6 ps on the routed wires (run
 # r22), so the paths from inputs keep 100 ps at SS.
 export PORT_HOLD_MARGIN_SS = 100
+# Global routing read that path above 100 ps, 40 ps or more better than
+# sign-off (run r24), so the scan inputs keep 150 ps at SS. Their paths
+# have 6.6 ns of shift-mode setup slack.
+export PORT_HOLD_MARGIN_SCAN_SS = 150
 
 # views
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)/te_part_typical.lib

@@ -191,6 +191,16 @@ foreach scene {slow fast} margin [list $::env(PORT_HOLD_MARGIN_SS) $::env(PORT_H
     dict set misses $pin shorts $scene $short
   }
 }
+# Global routing read scan_in[16] to its chain head above 100 ps at SS,
+# where sign-off read the routed wires at +60.6 ps, so the scan inputs keep
+# more.
+foreach miss [port_hold_misses $::env(PORT_HOLD_MARGIN_SCAN_SS) -from [get_ports scan_in*] -scenes slow] {
+  lassign $miss pin start short
+  if {![dict exists $misses $pin shorts slow] || [dict get $misses $pin shorts slow] < $short} {
+    dict set misses $pin start $start
+    dict set misses $pin shorts slow $short
+  }
+}
 set edits {}
 dict for {pin miss} $misses {
   lappend edits [list $pin [dict get $miss start] [dict get $miss shorts]]
