@@ -179,10 +179,9 @@ foreach item $slew_nets {
 # shift-mode hold from input ports
 # Flat timing measures the inputs from the mean arrival over both levels'
 # registers, and in shift mode that came 62.9 ps before the top's own at SS
-# and about 8 ps before at FF (run r22). Global routing's parasitics read
-# the scan input's path 21.8 ps better at SS than sign-off read the routed
-# wires (runs r21 and r22). The paths are read before any edit, which
-# invalidates them.
+# and about 8 ps before at FF (run r22), and global routing's parasitics
+# read these paths better at SS than sign-off reads the routed wires. The
+# paths are read before any edit, which invalidates them.
 set misses [dict create]
 foreach scene {slow fast} margin [list $::env(PORT_HOLD_MARGIN_SS) $::env(PORT_HOLD_MARGIN)] {
   foreach miss [port_hold_misses $margin -scenes $scene] {
