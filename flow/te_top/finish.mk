@@ -34,6 +34,10 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/te_top/layer_rc.tcl
 # timing (preview run r21).
 export PORT_HOLD_MARGIN = 25
 export PORT_HOLD_SETUP_GUARD = 60
+# Stem hold buffers become plain buffers on inputs with less functional setup
+# slack than this at global routing: axi_wready read 9.3 ps, the next input
+# 18.6 ps (run r24).
+export PORT_STEM_SETUP_LIMIT = 15
 # In shift mode flat timing put the inputs' reference 62.9 ps before the top's
 # own at SS (run r22). Global routing read scan_in[16] to its slot at
 # +82.4 ps (run r21, trial 4), and sign-off +60.6 ps on the routed wires (run

@@ -53,7 +53,8 @@ proc hold_slack {pin scene} {
 # it is in each scene. An endpoint whose functional setup slack is below the
 # guard is only reported. Where the largest cell is not enough, a second
 # and a third are chained ahead of it, while the delay added at SS leaves
-# 20 ps of functional setup slack.
+# the guard of functional setup slack, since flat timing reads the inputs'
+# functional setup about 41 ps worse than the top alone (run r22).
 proc add_delay_cells {misses setup guard} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,7 +66,7 @@ proc add_delay_cells {misses setup guard} {
       puts [format "port_hold: %s from %s left short (%s), setup slack %.1f ps" $pin $start $shorts $slack_setup]
       continue
     }
-    set budget [expr {$slack_setup - 20.0}]
+    set budget [expr {$slack_setup - $guard}]
     set load [get_pins $pin]
     set before [dict create slow [hold_slack $pin slow]]
     dict for {scene short} $shorts {

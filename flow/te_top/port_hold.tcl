@@ -36,19 +36,21 @@ foreach port [all_inputs] {
 # The shift-mode repair after the tree puts hold buffers where a port's
 # paths part, and on axi_wready an HB4xp67 (110 ps at SS) then set the top's
 # functional setup and failed it by 1.7 ps in flat timing (run r22). Where
-# the port's functional setup slack is below the guard, the buffers on its
-# stem become plain buffers, and the endpoints that still need hold get
-# delay cells of their own. Taking them out merges nets, which the
+# the port's functional setup slack is below the stem limit, the buffers on
+# its stem become plain buffers, and the endpoints that still need hold get
+# delay cells of their own. The limit takes axi_wready alone: replacing the
+# six other inputs' stem buffers left the AXI response registers both short
+# of hold at FF and failing flat functional setup (run r24). Taking them out merges nets, which the
 # incremental global router refused (GRT-0703). The functional session
 # makes the change, so that the slacks that guard the delay cells are read
 # after it.
-proc replace_stem_buffers {ports port_setup guard} {
+proc replace_stem_buffers {ports port_setup limit} {
   set block [ord::get_db_block]
   set stem_cell BUFx2_ASAP7_75t_L
   set stem_buffers {}
   foreach port $ports {
     set name [get_full_name $port]
-    if {![dict exists $port_setup $name] || [dict get $port_setup $name] >= $guard} {
+    if {![dict exists $port_setup $name] || [dict get $port_setup $name] >= $limit} {
       continue
     }
     set net [[$block findBTerm $name] getNet]
@@ -106,7 +108,8 @@ if {$step eq "func"} {
   set placed [placement_status]
   global_route -start_incremental
   detailed_placement
-  foreach name [replace_stem_buffers $data_inputs [read_slacks $::env(RESULTS_DIR)/5_1_port_slack.txt] $guard] {
+  foreach name [replace_stem_buffers $data_inputs [read_slacks $::env(RESULTS_DIR)/5_1_port_slack.txt] \
+                  $::env(PORT_STEM_SETUP_LIMIT)] {
     dict unset placed $name
   }
   place_new_cells $placed
