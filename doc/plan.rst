@@ -615,8 +615,8 @@ partitions' hart registers come early. With 10 ps kept, flat timing read
 -2.9 ps at SS from ``scan_in[16]`` to a staging-buffer slot (preview run
 r21).
 
-The same step buffers the long nets that macros drive and takes hold
-buffers off the stems of tight inputs. Seven of the partition's
+The same step buffers the long nets that macros drive and takes the hold
+buffer off the stem of ``axi_wready``. Seven of the partition's
 ``link_data`` bits are tied low inside it, and its timing view gives those
 outputs no arc, so repair gives their nets no buffer, and two of them
 crossed half the top to the funnel with 400 ps of slew (run r22). Every net
@@ -624,19 +624,22 @@ that a macro drives with more slew at its loads than the repair's margin
 allows (192 ps) gets a buffer midway between the macro's pin and its loads.
 The shift-mode repair after the tree put an HB4xp67 on the stems of seven
 AXI and debug inputs, and on ``axi_wready`` it cost functional setup 110 ps
-at SS and failed flat timing by 1.7 ps (run r22). Where an input's
-functional setup slack is below 60 ps, each such buffer becomes a BUFx2,
-and the endpoints that then fall short get delay cells as above. At SS
-every path from an input keeps 100 ps of shift-mode hold. Where the largest
+at SS and failed flat timing by 1.7 ps (run r22). Where an input has less
+than 15 ps of functional setup slack at global routing, which holds for
+``axi_wready`` alone, that buffer becomes a BUFx2, and the endpoints that
+then fall short get delay cells as above. Replacing the other six as well
+left the AXI response registers short of hold at FF and failing flat
+functional setup (run r24). At SS every path from an input keeps 100 ps of
+shift-mode hold, and a path from a scan input 150 ps. Where the largest
 delay cell is not enough, up to three are chained, as long as the delay
-added at SS leaves 20 ps of functional setup slack. Flat timing
-measures the inputs from the mean arrival over both levels' registers,
-which in shift mode is 62.9 ps earlier than the top's own at SS and about
-8 ps earlier at FF (run r22), and global routing read ``scan_in[16]`` to
-its slot 21.8 ps better than sign-off read the routed wires (runs r21 and
-r22). A routed ECO with extracted parasitics was tried first, but its
-detailed routing in a new session routed every net again over the old
-wires (run r23).
+added at SS leaves the 60 ps guard of functional setup slack, because flat
+timing reads the inputs about 41 ps later than the top alone in functional
+mode and 62.9 ps earlier in shift mode at SS (run r22). Global routing read
+``scan_in[16]`` to its chain head at +114.5 ps at SS, where sign-off read
++60.6 ps on run r22's routed wires, hence the scan inputs' own margin. A
+routed ECO with extracted parasitics was tried first, but its detailed
+routing in a new session routed every net again over the old wires (run
+r23).
 
 Crossings
 ~~~~~~~~~

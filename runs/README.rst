@@ -309,3 +309,14 @@ the last column.
      - 424,636 at 60% of iteration 0
      -
      - r23_routed_eco_trial.rst
+   * - r24
+     - 4528361 to 004773b, previews on r22's tree
+     - ``te_top``
+     - final stage, ``signoff --only timing,electrical`` (first preview); global routing (second)
+     - -8.5
+     -
+     - +8.4 (FF)
+     - 0
+     - 0 (router)
+     -
+     - r24_port_hold_preview.rst
