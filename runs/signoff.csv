@@ -32,16 +32,16 @@ te_top,bench_peak_groups_per_us,3600
 te_top,bench_retire_groups_per_us,3000
 te_top,bench_sustained_beat_pct,100
 te_top,bench_sustained_offered_flits_per_cycle,2.507
-te_top,cell_area_um2,2808.56
+te_top,cell_area_um2,2815.56
 te_top,core_area_um2,85405.2
 te_top,die_area_um2,86862.4
 te_top,excepted_endpoints,20
 te_top,exceptions,9
-te_top,hold_slack_ns,0.007518
+te_top,hold_slack_ns,0.008738
 te_top,max_delays_ns,1.111
 te_top,period_ns,1.111
-te_top,power_mw,232.342
-te_top,setup_slack_ns,0.020731
+te_top,power_mw,232.369
+te_top,setup_slack_ns,0.025075
 te_top,synth_cells,16638
 te_top,timed_endpoints,18687
-te_top,wire_length_um,258296
+te_top,wire_length_um,257333
