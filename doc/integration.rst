@@ -5,7 +5,7 @@ Tuxford-TE is delivered as one hard block, ``te_top``, for each four-hart
 cluster. It contains four placed copies of the hardened partition ``te_part``
 and the four staging SRAMs. The behaviour at the ports is defined in
 *Tuxford-TE interface*, and the floorplan and clocking in *Tuxford-TE
-design*. Every figure below comes from run r19 (commit bb5bbba), built by
+design*. Every figure below comes from run r26 (commit 9c8c1a3), built by
 ``make signoff`` from an empty build folder, unless another run is named.
 
 Hand-off views
@@ -151,7 +151,7 @@ Each hart clock must reach the block as the divided clock itself, or its
 phase, because the retire port is timed against it. The hart clocks are
 asynchronous to each other and to ``enc_clk``.
 
-The insertion delay from each clock port, measured in run r19 at the top's
+The insertion delay from each clock port, measured in run r26 at the top's
 registers, inside a partition, and through both levels:
 
 .. list-table::
@@ -162,35 +162,35 @@ registers, inside a partition, and through both levels:
      - TT
      - FF
    * - ``enc_clk``, mean at the top's registers
-     - 440 ps
-     - 324 ps
-     - 260 ps
+     - 441 ps
+     - 332 ps
+     - 270 ps
    * - ``enc_clk``, mean at a partition's registers from its pin
      - 254 ps
      - 189 ps
      - 155 ps
    * - ``enc_clk``, port to the partitions' registers (latest)
-     - 522 to 541 ps
+     - 528 to 532 ps
      -
      -
    * - ``hartN_clk``, mean at the top (the lockup latch)
-     - 189 to 194 ps
-     - 129 to 133 ps
-     - 95 to 99 ps
+     - 188 to 193 ps
+     - 128 to 132 ps
+     - 94 to 98 ps
    * - ``hart_clk``, mean at a partition's registers from its pin
      - 163 ps
      - 119 ps
      - 95 ps
    * - ``hartN_clk``, port to the partition's registers (latest)
-     - 213 to 216 ps
+     - 213 to 215 ps
      -
      -
    * - ``scan_clk`` (shift), mean at the top's registers
-     - 714 ps
-     - 563 ps
-     - 479 ps
+     - 731 ps
+     - 575 ps
+     - 488 ps
 
-The top's figures are sign-off's means of run r19, the through-level
+The top's figures are sign-off's means of run r26, the through-level
 figures the project's clock check at SS. The hand-off constraints give the
 latency that each budget was measured against on their first line.
 
@@ -229,11 +229,11 @@ offsets, each counted against the mean arrival at the unscheduled
      - the write buffer's slots straight to the banks' write data, with no
        logic between; the banks need 50 ps of hold at every corner
 
-The routed partitions place the counter banks' read clocks at +32.7 to
-+32.8 ps and the cache's at +27.0 to +27.1 ps, and the staging banks arrive
-at -92.5 ps, each within 25 ps of the schedule. The ``enc_clk`` skew through
-both levels, less the offsets, is 93.6 ps, from partition 3's registers
-(541.0 ps) to the funnel's output registers (447.4 ps).
+The routed partitions place the counter banks' read clocks at +32.7 ps and
+the cache's at +27.0 to +27.1 ps, and the staging banks arrive at -81.0 ps,
+each within 25 ps of the schedule. The ``enc_clk`` skew through both
+levels, less the offsets, is 82.5 ps, from partition 3's registers
+(531.5 ps) to the funnel's output registers (449.0 ps).
 
 Resets
 ------
@@ -273,14 +273,14 @@ at SS (0.63 V) from the bumps down, split as 0.5% inside a partition and
    * - top, with the partitions' current
      - 2.42% / 1.97%
      - 2.5%
-     - 232.3 mW for the block
+     - 232.4 mW for the block
    * - together
      - 2.74% / 2.33%
      - 3%
      -
 
 The cluster's supply network above the bumps keeps what is left of 3%,
-0.26% on VDD and 0.67% on VSS. Of the block's 232.3 mW, the four partitions
+0.26% on VDD and 0.67% on VSS. Of the block's 232.4 mW, the four partitions
 take 4 x 48.56 mW and the staging banks 24 mW. The analysis takes the
 macros' power as the specification gives it: 4 mW per
 ``fakeregfile_128x64``, 2 mW per ``fakeregfile_64x64`` and 6 mW per
@@ -326,17 +326,23 @@ own, and read the top's constraints of the mode. The project's
 Open items
 ----------
 
-Both levels pass sign-off. Two of the project's own targets stay open
-in run r19, from which release 1.1 was cut, so the block as a whole is not
-signed off:
+None. Both levels pass sign-off under the release bars, and every one of
+the project's own targets is met in run r26, from which release 1.2 was
+cut. What the project knows to be thin, so that the cluster's own runs
+look there first:
 
-* The top's share of the ``enc_clk`` insertion is 272.5 ps to the east
-  pair of partitions against the design manual's 270 ps (253.1 and 254.2 ps
-  to the west pair); the insertion through both levels is 541.0 ps against
-  600 ps.
-* Flat timing misses shift-mode hold at FF by 3.1 ps on the AXI response
-  inputs (``axi_bvalid`` to ``u_axi_master.error_id[0]``), which the top
-  alone meets by 8.2 ps. A flat run of the cluster sees this path.
+* Flat shift-mode hold at FF is +2.6 ps, from ``axi_bvalid`` to
+  ``u_axi_master.error_id[0]``, and functional hold at FF +6.2 ps inside a
+  partition; a flat run of the cluster that reads other port drivers or
+  clock latencies may see these paths first.
+* The partition's timing views give no arc to the outputs that it ties
+  low (``link_data[56:50]``),
+  so the top's flow buffers those nets against the slew limit by rule
+  rather than from a timing arc.
+* The top's repairs of port hold run after global routing, whose estimate
+  read the scan inputs' hold at SS 40 ps or more better than sign-off; the
+  150 ps margin on the scan inputs covers that gap in run r26, where flat
+  shift-mode hold at SS is +9.7 ps.
 
 The kit gives the SRAMs a typical view only, so every timing figure through
 a macro is taken at SS with an extra 10% derate.

@@ -320,3 +320,25 @@ the last column.
      - 0 (router)
      -
      - r24_port_hold_preview.rst
+   * - r25
+     - 4528361, pulled to 004773b and then 9c8c1a3 during the run, clean checkout
+     - both
+     - ``te_top`` sign-off, cut off when the machine stopped; build lost
+     - +9.7 (``te_part``)
+     - 0
+     - +6.2 (``te_part``)
+     - 0
+     - 0 (router)
+     -
+     - r26_clean_checkout.rst
+   * - r26
+     - 9c8c1a3, clean checkout
+     - both
+     - GDS, full sign-off, ``SIGNOFF PASS`` at both levels
+     - +9.7 (``te_part``), +25.1 (``te_top``)
+     - 0
+     - +6.2; ``te_top`` +8.7 (func and shift, FF)
+     - 0
+     - 0 (router), drc pass
+     - 4,608; 2,816
+     - r26_clean_checkout.rst

@@ -12,31 +12,35 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the routed top of run r22 (466 x 186.4 um): the four
+The picture is the routed top of run r26 (466 x 186.4 um): the four
 partitions along the south edge, the staging banks in the central block, the
 AXI and debug registers along the north edge and the keep-out at the
-north-east corner. The routed partition, the same in runs r17, r19 and r22, is in
+north-east corner. The routed partition of the same run is in
 [runs/images/te_part_routed.png](runs/images/te_part_routed.png).
 
 ## Status
 
-The block is **not signed off**. Run r22, the latest `make signoff` from a
-clean checkout (commit 0960f95, empty build folder, eight threads, 10:30 to
-14:13 without a stop), gave `SIGNOFF PASS` for `te_part` and
-`SIGNOFF FAIL` for `te_top` on one item: eight data pins over the 320 ps
-slew limit (400.7 ps at worst), the funnel's slot registers on two nets
-that a partition's output drives with no buffer at the top. Of the
-project's own checks, flat timing across the hierarchy misses in two
-sessions: functional setup at SS by 1.7 ps (`axi_wready` to the W data
-registers) and shift-mode hold at SS by 2.3 ps (`scan_in[16]` to the head
-of a top chain). The top's clock tree now meets the design manual's split
-of the `enc_clk` insertion, which run r19 missed: a buffer at the
-`enc_clk` port and a fork midway between the two pairs of partitions
-(commit 0960f95, previews in run r21). Each miss stands in
-[signoff/pending](signoff/pending) with its figure and cause, and
-[runs/r22_clean_checkout.rst](runs/r22_clean_checkout.rst) gives each step.
-Release 1.1 (below) was cut from run r19, on which both levels passed
-`signoff` under the release bars.
+The block is **signed off**. Run r26, the latest `make signoff` from a
+clean checkout (commit 9c8c1a3, empty build folder on a new machine, eight
+threads, 17:29 to 21:14 without a stop or a change to the checkout), gave
+`SIGNOFF PASS` for `te_part` and for `te_top`, and every one of the
+project's own checks passed, flat timing across the hierarchy in both modes
+at SS and FF among them. No item stands pending, so the pending list
+(`signoff/pending`) is gone, and
+[runs/r26_clean_checkout.rst](runs/r26_clean_checkout.rst) gives each
+step. Against run r22, the top's repairs now run after global routing: buffers midway on the nets from the partitions' tied outputs
+(which cleared the slew misses), delay cells that keep 60 ps of the
+inputs' functional setup (which cleared flat setup at SS), and a 150 ps
+margin on the scan inputs at SS (which cleared flat shift-mode hold at SS).
+Release 1.2 (below) is cut from this run.
+
+What is thin, though met: flat shift-mode hold at FF is +2.6 ps
+(`axi_bvalid` to `u_axi_master.error_id[0]`); the partition's timing view
+gives its seven tied-low `link_data` outputs no arc, so the top buffers
+those nets by rule; and global routing reads the scan inputs' hold at SS
+40 ps or more better than sign-off, which the scan inputs' 150 ps margin
+covers. *Tuxford-TE integration notes*, section "Open items", lists them
+for the cluster.
 
 The RTL is frozen at commit 8eda0c6, which changed the top after the first
 freeze (5ac4b4e) because the bench found that four saturated harts
@@ -45,67 +49,64 @@ one W beat per cycle (*Tuxford-TE design review*, items 16 to 19).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +5.4 ps (`te_top`) | r22 |
-| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +8.8 ps, shift +8.8 ps | r22 |
-| slew at every pin, each corner | <= 320 ps | `te_part` met; `te_top` 8 pins over, 400.7 ps at worst (miss) | r22 |
-| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup -1.7 ps (miss), hold +27.3 ps; func FF setup +143.9 ps, hold +6.2 ps; shift SS hold -2.3 ps (miss); shift FF hold +6.2 ps | r22 |
-| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 531.7 ps | r22 |
-| insertion split, top and partition | 270 ps and 330 ps (design manual) | 258.9 to 263.3 ps and 268.4 to 268.5 ps | r22 |
-| skew apart from the schedule | <= 100 ps | 82.9 ps on `enc_clk`; 25.8 to 31.2 ps on the hart clocks, lockup latches counted | r22 |
-| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r22 |
-| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -1.0 ps at the staging banks | r22 |
-| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r22 |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.50% | r22 |
-| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.78% (`te_top`) | r22 |
-| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r22 |
-| top channels | <= 12 um | 10.0 to 10.2 um | r22 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r22 |
-| power at the workload, SS | (reported) | 48.56 mW a partition, 232.4 mW the whole block | r22 |
-| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r22 |
-| no control output unknown after reset | none | none at either level | r22 |
-| sustained W beats, sink always ready | >= 95% | 100% | r22 |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r22 |
-| dropped groups at peak (bench peak) | 0 | 0 | r22 |
-| W beats within a burst (bench burst) | 100% | 100% | r22 |
+| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +25.1 ps (`te_top`) | r26 |
+| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +8.7 ps, shift +8.7 ps | r26 |
+| slew at every pin, each corner | <= 320 ps | 279.6 ps (`te_part`), 279.9 ps (`te_top`) | r26 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup +9.8 ps, hold +27.3 ps; func FF setup +143.9 ps, hold +6.2 ps; shift SS hold +9.7 ps; shift FF hold +2.6 ps | r26 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 531.5 ps | r26 |
+| insertion split, top and partition | 270 ps and 330 ps (design manual) | 259.0 to 263.0 ps and 268.4 to 268.5 ps | r26 |
+| skew apart from the schedule | <= 100 ps | 82.5 ps on `enc_clk`; 25.8 to 31.2 ps on the hart clocks, lockup latches counted | r26 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r26 |
+| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -1.0 ps at the staging banks | r26 |
+| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r26 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.73% | r26 |
+| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.75% (`te_top`) | r26 |
+| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r26 |
+| top channels | <= 12 um | 10.0 to 10.2 um | r26 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r26 |
+| power at the workload, SS | (reported) | 48.56 mW a partition, 232.4 mW the whole block | r26 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r26 |
+| no control output unknown after reset | none | none at either level | r26 |
+| sustained W beats, sink always ready | >= 95% | 100% | r26 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r26 |
+| dropped groups at peak (bench peak) | 0 | 0 | r26 |
+| W beats within a burst (bench burst) | 100% | 100% | r26 |
 
 The measured figures of each level's `signoff` run are kept in
-`runs/signoff.csv`; they are run r19's, which run r22's record check read
-within its bounds. The bad cases of the project's checks were last run on
-run r19's build, where each was refused; the checks have not changed since.
-CI (`make ci`) passed from a clean clone with an empty home in 912 s beside
-run r19 and in 588 s on commit b2c3613.
+`runs/signoff.csv`; they are run r26's, written by `signoff --record` on its
+build. The bad cases of the project's checks were run on run r26's build
+(its record, section "Bad cases"). CI (`make ci`) passed from a clean clone
+of commit 9c8c1a3 with an empty home in 591 s, beside the start of run
+r26.
 
 ## Releases
 
-Release 1.1 is tagged `v1.1`. Its build inputs are those of commit
-bb5bbba, which run r19 built; the later commits up to the tag add the
-pending list, the recorded figures and documents. The release runs of
-`signoff run --release` on that build:
+Release 1.2 is tagged `v1.2`. Its build inputs are those of commit
+9c8c1a3, which run r26 built from a clean checkout; the later commits up to
+the tag add the recorded figures, the records, the pictures and documents,
+and remove the pending list, whose one row (flat timing) run r26 closed.
+The release runs of `signoff run --release` read run r26's build, in a
+clone of commit 9c8c1a3 with the recorded figures of run r26 and without
+the pending list, as the tag has them:
 
 | level | verdict | what is open |
 |---|---|---|
-| `te_part` | `SIGNOFF PASS` (commit 24a95db, the same inputs) | nothing |
-| `te_top` | `SIGNOFF PASS` (commit 20be8ff) | nothing |
+| `te_part` | `SIGNOFF PASS`, 29 passed | nothing |
+| `te_top` | `SIGNOFF PASS`, 30 passed | nothing |
 
-The block is released **not signed off** as a whole, because run r19
-missed two of the project's targets: the top's share of the `enc_clk`
-insertion (272.5 ps to the east pair of partitions against 270 ps) and flat
-shift-mode hold at FF (-3.1 ps on the AXI response inputs). The
-hand-off views of both levels are built by `make handoff` from this build;
-their stand-alone constraints name commit bb5bbba on their first line and
-passed their own check. The integration notes are in *Tuxford-TE
-integration notes*.
+The block is released **signed off**: both levels pass `signoff` under
+the release bars and every one of the project's own checks passes on the
+same build. The hand-off views of both levels are built by `make handoff`
+from this build; their stand-alone constraints name commit 9c8c1a3 on their
+first line and passed their own check. The integration notes are in
+*Tuxford-TE integration notes*.
 
-After the release, the top's flow gained a shift-mode hold step on the
-paths from input ports after global routing (`flow/te_top/port_hold.tcl`),
-a buffer at the `enc_clk` port and a fork in the partitions' trunk
-(`flow/te_top/trunk.tcl`). Run r22 built them from a clean checkout: they
-close the insertion split and flat shift-mode hold at FF, but that build
-misses the slew limit at the top and flat timing at SS (Status, above), so
-no release was cut from it.
-
-Release 1.0 (tag `v1.0`, commit f426be2) was cut from run r17's build, on
-which `te_top` failed the release bars on shift-mode hold at FF (-2.5 ps).
+Earlier releases were cut with open items. Release 1.1 (tag `v1.1`, run
+r19's build) passed the release bars at both levels but missed two of the
+project's own targets: the top's share of the `enc_clk` insertion (272.5 ps
+against 270 ps) and flat shift-mode hold at FF (-3.1 ps). Release 1.0 (tag
+`v1.0`, commit f426be2, run r17's build) failed the release bars at
+`te_top` on shift-mode hold at FF (-2.5 ps).
 
 ## Tools
 
