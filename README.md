@@ -86,8 +86,8 @@ Release 1.2 is tagged `v1.2`. Its build inputs are those of commit
 the tag add the recorded figures, the records, the pictures and documents,
 and remove the pending list, whose one row (flat timing) run r26 closed.
 The release runs of `signoff run --release` read run r26's build, in a
-clone of commit 9c8c1a3 with the recorded figures of run r26 and without
-the pending list, as the tag has them:
+clone whose files equal commit 631a0c3 (commit 9c8c1a3 with run r26's
+recorded figures and without the pending list, as the tag has them):
 
 | level | verdict | what is open |
 |---|---|---|
