@@ -77,7 +77,8 @@ The measured figures of each level's `signoff` run are kept in
 build. The bad cases of the project's checks were run on run r26's build
 (its record, section "Bad cases"). CI (`make ci`) passed from a clean clone
 of commit 9c8c1a3 with an empty home in 591 s, beside the start of run
-r26.
+r26, and from a clean clone of the release tag `v1.2` (commit fc1c06b) in
+772 s.
 
 ## Releases
 
