@@ -13,6 +13,7 @@ if {![info exists ::env(TE_ABSTRACT)]} {
   set_timing_derate -late 1.05 -net_delay
 
   # The register files have a typical view only, so their own arcs take 10%.
+  # Their setup and hold checks keep the typical values at every corner.
   set register_files [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
   set_timing_derate -early 0.90 -cell_delay $register_files
   set_timing_derate -late 1.10 -cell_delay $register_files

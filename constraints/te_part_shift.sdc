@@ -5,7 +5,9 @@ set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Shift mode bypasses the reset synchronizers. scan_en is left free, so both
-# the shift and the capture cycle are timed.
+# the shift and the capture cycle are timed, except the hold of a capture into
+# the crossings' first stages and the group register, which the exceptions
+# leave untimed.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds both resets inactive through shift and capture.
 set_case_analysis 1 [get_ports {enc_rst_n hart_rst_n}]

@@ -13,6 +13,7 @@ if {![info exists ::env(TE_ABSTRACT)]} {
   set_timing_derate -late 1.05 -net_delay
 
   # The staging banks have a typical view only, so their own arcs take 10%.
+  # Their setup and hold checks keep the typical values at every corner.
   set staging_banks [get_lib_cells */fakeram_256x128]
   set_timing_derate -early 0.90 -cell_delay $staging_banks
   set_timing_derate -late 1.10 -cell_delay $staging_banks

@@ -5,7 +5,9 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # The test clock muxes put scan_clk on every clock pin, and the reset
 # synchronizers are bypassed. scan_en is left free, so both the shift and the
-# capture cycle are timed.
+# capture cycle are timed, except the hold of a capture into each partition's
+# crossing first stages and group register, which its exceptions leave
+# untimed.
 set_case_analysis 1 [get_ports test_mode]
 # The tester holds every reset inactive through shift and capture.
 set_case_analysis 1 [get_ports {enc_rst_n hart*_rst_n}]

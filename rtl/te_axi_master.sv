@@ -293,11 +293,13 @@ module te_axi_master
       idle_expired <= 1'b0;
       idle_taken_held <= 1'b0;
     end else begin
-      idle_expired <= idle_armed && pending && idle_timeout != 16'd0 && idle_count == idle_timeout;
+      idle_expired <= idle_armed && pending && idle_timeout != 16'd0 && idle_count >= idle_timeout;
       idle_taken_held <= idle_taken;
     end
   end
 
+  // The count runs from the last packet whatever the timeout, and saturates,
+  // so a timeout written below the time already waited expires at once.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle_armed <= 1'b0;
@@ -307,7 +309,7 @@ module te_axi_master
       idle_count <= '0;
     end else if (idle_taken || !pending) begin
       idle_armed <= 1'b0;
-    end else if (idle_armed && idle_count != idle_timeout) begin
+    end else if (idle_armed && idle_count != '1) begin
       idle_count <= idle_count + 16'd1;
     end
   end

@@ -264,11 +264,15 @@ module te_config_regs
   // flush sequence
   logic flush_command;
   logic flush_disable;
+  logic flush_follows;
   logic flush_begin;
 
   assign flush_command = write_command & access_data[0];
   assign flush_disable = write_trace_ctrl & enable & ~access_data[0];
-  assign flush_begin = !busy && (flush_command || flush_disable || flush_queued);
+  // a disable during a running flush gets its own flush as that one
+  // completes, and busy stays set across the two
+  assign flush_follows = busy && flush_complete && (flush_queued || flush_disable);
+  assign flush_begin = (!busy && (flush_command || flush_disable)) || flush_follows;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,8 +289,7 @@ module te_config_regs
       end else if (flush_complete) begin
         busy <= 1'b0;
       end
-      // a disable during a running flush gets its own flush afterwards, so its END packets are written
-      if (busy && flush_disable) begin
+      if (busy && flush_disable && !flush_complete) begin
         flush_queued <= 1'b1;
       end
     end

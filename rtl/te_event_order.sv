@@ -95,11 +95,19 @@ module te_event_order
     assign events[i+1].resume = outcome.slot_next[i];
   end
 
+  // A trap group's tail is the COUNT at the trap point, which carries the
+  // group's hits; the TRAP after it carries none.
   assign valid_next[POS_TAIL] = outcome_valid && (tail_packet || tail_marker);
-  assign events[POS_TAIL].kind = outcome.info.token ? PKT_COUNT : PKT_TRAP;
-  assign events[POS_TAIL].info = outcome.info.token ? outcome.info.count_reason : {outcome.info.trap_interrupt, 1'b0};
+  assign events[POS_TAIL].kind = PKT_COUNT;
+  assign events[POS_TAIL].info = outcome.info.token ? outcome.info.count_reason : COUNT_TRAP;
   assign events[POS_TAIL].hits = outcome.info.token ? hits : group_hits;
   assign events[POS_TAIL].resume = outcome.info.tail;
+
+  assign valid_next[POS_TRAP] = group && outcome.info.trap;
+  assign events[POS_TRAP].kind = PKT_TRAP;
+  assign events[POS_TRAP].info = {outcome.info.trap_interrupt, 1'b0};
+  assign events[POS_TRAP].hits = '0;
+  assign events[POS_TRAP].resume = outcome.info.handler;
 
   te_ordered_t ordered_next;
 

@@ -75,6 +75,7 @@ module te_group_decode
   logic [SLOTS-1:0] slot_taken;
   te_address_t [SLOTS-1:0] slot_next;
   te_address_t handler;
+  te_address_t point;
   te_address_t resume;
   logic [1:0] branch_served;
   logic [1:0][BANK_BITS-1:0] branch_bank;
@@ -98,6 +99,7 @@ module te_group_decode
     .slot_taken(slot_taken),
     .slot_next(slot_next),
     .handler(handler),
+    .point(point),
     .resume(resume),
     .branch_served(branch_served),
     .branch_bank(branch_bank),
@@ -261,7 +263,8 @@ module te_group_decode
     decoded_next.info.trap_interrupt = item.group[G_INTERRUPT];
     decoded_next.info.cause = item.group[G_CAUSE_LSB +: 7];
     decoded_next.info.address = item.group[G_ADDR_LSB +: ADDR_BITS];
-    decoded_next.info.tail = item.token ? last_resume : handler;
+    decoded_next.info.tail = item.token ? last_resume : point;
+    decoded_next.info.handler = handler;
     decoded_next.slot_class = item.token ? '0 : slot_class;
     decoded_next.slot_second = slot_second;
     decoded_next.slot_taken = slot_taken;

@@ -97,6 +97,7 @@ module te_part
     .enc_reset_n(enc_reset_n),
     .hart_rst_n(hart_rst_n),
     .scan_en(scan_en),
+    .test_mode(test_mode),
     .retire_valid(retire_valid),
     .retire_data(retire_data),
     .enc_ready(enc_ready),

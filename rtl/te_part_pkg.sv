@@ -13,10 +13,13 @@ package te_part_pkg;
   localparam int JTC_INDEX_BITS = $clog2(JTC_ENTRIES);
   localparam int STACK_COUNT_BITS = $clog2(RAS_DEPTH + 1);
 
-  // packet positions of one group: sync, four slots, then trap or token
-  localparam int POSITIONS = 6;
+  // Packet positions of one group: sync, four slots, the tail, then the trap.
+  // The tail is a token's COUNT, or a trap group's COUNT at the trap point;
+  // the TRAP that follows it reports the handler.
+  localparam int POSITIONS = 7;
   localparam int POS_SYNC = 0;
   localparam int POS_TAIL = 5;
+  localparam int POS_TRAP = 6;
 
   // flit bits 56:50 are zero in both flit kinds and are not stored
   localparam int FLIT_BITS = 57;
@@ -62,6 +65,7 @@ package te_part_pkg;
     logic [6:0]             cause;
     te_address_t            address;
     te_address_t            tail;
+    te_address_t            handler;
   } te_group_info_t;
 
   // E1 output

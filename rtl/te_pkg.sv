@@ -68,6 +68,7 @@ package te_pkg;
   localparam logic [1:0] COUNT_FULL = 2'd0;
   localparam logic [1:0] COUNT_FLUSH = 2'd1;
   localparam logic [1:0] COUNT_END = 2'd2;
+  localparam logic [1:0] COUNT_TRAP = 2'd3;
 
   // sync reasons
   localparam int REASON_BITS = 7;

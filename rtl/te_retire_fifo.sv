@@ -9,6 +9,7 @@ module te_retire_fifo
   input  logic                  enc_reset_n,
   input  logic                  hart_rst_n,
   input  logic                  scan_en,
+  input  logic                  test_mode,
 
   input  logic                  retire_valid,
   input  logic [GROUP_BITS-1:0] retire_data,
@@ -47,10 +48,13 @@ module te_retire_fifo
   logic [POINTER_BITS-1:0] write_binary;
   logic [DROP_BITS-1:0] drop_count;
 
-  te_sync u_enc_reset_to_hart (
+  // The encoder reset stops writes as it asserts, so no group is taken into
+  // the FIFO that it empties; its release is synchronized.
+  te_reset_sync u_enc_reset_hart (
     .clk(hart_clk),
-    .async_in(enc_rst_n),
-    .sync_out(enc_running)
+    .rst_n_in(enc_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(enc_running)
   );
 
   te_sync u_ready_to_hart (

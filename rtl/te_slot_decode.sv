@@ -12,6 +12,7 @@ module te_slot_decode
   output logic [SLOTS-1:0]            slot_taken,
   output te_address_t [SLOTS-1:0]     slot_next,
   output te_address_t                 handler,
+  output te_address_t                 point,
   output te_address_t                 resume,
 
   output logic [1:0]                  branch_served,
@@ -169,15 +170,16 @@ module te_slot_decode
 
   assign handler = after_first[SLOTS] ? target[1] : target[0];
 
+  // the first instruction that did not retire, where a trap is taken
   always_comb begin
-    if (group[G_TRAP]) begin
-      resume = handler;
-    end else if (count == 3'd0) begin
-      resume = address;
+    if (count == 3'd0) begin
+      point = address;
     end else begin
-      resume = slot_next[count[1:0] - 2'd1];
+      point = slot_next[count[1:0] - 2'd1];
     end
   end
+
+  assign resume = group[G_TRAP] ? handler : point;
 
   // branches
   logic [1:0] branch_valid;
