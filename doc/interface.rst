@@ -214,7 +214,8 @@ targets be used in order, ``target0`` first. For each slot ``i`` below
 ``count``, ``next_i = target`` if the slot is taken (using the next unused
 target), else ``a_i + size_i + 1``, and ``a_(i+1) = next_i``. The return
 address of a call in slot ``i`` is ``a_i + size_i + 1``. If ``trap`` is set,
-the trap uses the next unused target as its handler address. The group's
+the trap uses the next unused target as its handler address, and its trap
+point is ``a_count``, the first instruction that did not retire. The group's
 resume address is the handler address with a trap, else ``a_count``.
 
 Retire FIFO and partition clocking
@@ -389,8 +390,8 @@ resets the count to 0.
      - TARGET, reason ``xret``
      - its target
    * - trap
-     - TRAP
-     - the handler address
+     - COUNT, reason ``trap``, then TRAP
+     - the trap point, then the handler address
    * - the hit count reaches 4,095
      - COUNT, reason ``full``
      - the next address after the instruction whose hit filled the count
@@ -401,10 +402,18 @@ previous packet's resume address of the same hart (the last reported
 address), as a 47-bit two's-complement number of halfwords. After a SYNC the
 last reported address is the SYNC's address.
 
-The worst group produces five packets: a SYNC and four events (two branches
-and two taken transfers, which a COUNT can replace). The output queue holds
-8 flits and admits a packet only when all its flits fit; E0 to E4 hold while
-a group's packets are handed over one per cycle.
+A trap is reported by two packets. The COUNT at the trap point carries the
+hits counted before it, so a decoder can place a trap inside straight-line
+code, and the TRAP that follows carries no hits and the difference from the
+trap point to the handler.
+
+A group without a trap produces at most five packets: a SYNC and four events
+(two branches and two taken transfers, which a COUNT can replace). A group
+with a trap has at most one taken transfer, so it produces at most six: a
+SYNC, three slot packets, the COUNT at the trap point and the TRAP, 12 flits
+at most. The output queue holds 8 flits and admits a packet only when all its
+flits fit, and E0 to E4 hold while a group's packets are handed over one per
+cycle.
 
 Streams
 ~~~~~~~
@@ -511,7 +520,7 @@ difference (or, for a SYNC, the halfword address of the group's first slot).
    * - COUNT
      - reason
      - reason
-     - 0 ``full``, 1 ``flush``, 2 ``end``
+     - 0 ``full``, 1 ``flush``, 2 ``end``, 3 ``trap``
    * - TIME
      - 0
      - 0

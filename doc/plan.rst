@@ -160,12 +160,21 @@ link in cycle *t* + 7 or *t* + 8 when nothing backs up. The specification's
 limit is 11 cycles from FIFO output to the funnel, which leaves room for one
 more register on each side of E2 if timing needs it.
 
-The worst group makes five packets, a SYNC and four events, of at most two
-flits each. Its 10 flits do not fit the 8-flit queue at once. E5 therefore
-hands one packet per cycle to the queue, the queue admits a packet only when
-all its flits fit, and E0 to E4 hold while a group is still being handed
-over. A group of any size then drains through the queue. When the link backs
-up, the FIFO absorbs the stall, and a full FIFO drops groups.
+The worst group makes six packets of at most two flits each. It has a trap,
+so at most one taken slot, and makes a SYNC, three slot packets, the COUNT at
+the trap point and the TRAP. A group without a trap makes at most five, a
+SYNC and four events. The 12 flits do not fit the 8-flit queue at once. E5
+therefore hands one packet per cycle to the queue, the queue admits a packet
+only when all its flits fit, and E0 to E4 hold while a group is still being
+handed over. A group of any size then drains through the queue. When the link
+backs up, the FIFO absorbs the stall, and a full FIFO drops groups.
+
+E3 gives each packet of a group a fixed position: the SYNC, one per slot,
+the tail (a flush or END COUNT of a token, or the COUNT at a trap point) and
+the TRAP. E4 subtracts each position's resume address from the one reported
+before it, along a chain through the positions. The TRAP always follows the
+COUNT at its trap point, so its subtractor takes the trap point directly and
+the chain is no longer than it is without traps.
 
 Predictor
 ~~~~~~~~~
