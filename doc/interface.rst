@@ -275,7 +275,7 @@ are listed here because its abstract is a hand-off view. ``cfg_*`` and
    * - ``cfg_flush``
      - input
      - One-cycle pulse: flush (COUNT ``flush`` into an open stream, or the
-       END if ``cfg_enable`` falls in the same cycle).
+       END that closes the stream at the same group boundary).
    * - ``status_flush_done``
      - output
      - One-cycle pulse when the packet that answers a flush has left on the
@@ -284,7 +284,7 @@ are listed here because its abstract is a hand-off view. ``cfg_*`` and
    * - ``status_groups[31:0]``, ``status_dropped[31:0]``,
        ``status_packets[31:0]``
      - output
-     - Groups encoded, drops reported by accepted groups, and packets sent,
+     - Groups encoded, drops reported by encoded groups, and packets sent,
        each modulo 2^32.
 
 Partition link
@@ -395,6 +395,9 @@ resets the count to 0.
    * - the hit count reaches 4,095
      - COUNT, reason ``full``
      - the next address after the instruction whose hit filled the count
+   * - flush into an open stream, or the end of the stream
+     - COUNT, reason ``flush`` or ``end``
+     - the resume address of the last group encoded before it
 
 The resume address is the address of the instruction that runs after the
 event. Each packet carries the difference between its resume address and the
@@ -434,15 +437,18 @@ stack before its group is predicted, and it carries the predictor enables
 that apply until the next SYNC. The reasons accumulate: a SYNC reports every
 reason that arose since the last one. ``enc_reset`` is set in the first SYNC
 after ``enc_rst_n``, ``hart_reset`` in the first after ``hartN_rst_n``, and
-``enable`` in the first after tracing is enabled for the hart.
+``enable`` in the first after tracing is enabled for the hart. A hart reset
+that overlaps the encoder reset sets ``enc_reset`` and not ``hart_reset``,
+also when ``hartN_rst_n`` is still low after ``enc_rst_n`` is released. For
+reason ``config``, the enables last reported after ``enc_rst_n`` are all on,
+the reset value of ``TRACE_CTRL``.
 
 The partition closes the stream with an END packet when the hart's enable
 falls (tracing disabled, the hart's mask bit cleared, or an AXI error) and
 when ``hartN_rst_n`` is asserted. Groups that leave the FIFO while the hart
 is disabled are discarded without counting. A flush (``COMMAND.flush``)
 sends a COUNT packet with reason ``flush`` into an open stream, carrying the
-pending hits, and leaves the stream open. If the disable and the flush
-arrive in the same cycle, only the END is sent. These packets take their
+pending hits, and leaves the stream open. These packets take their
 place in program order after every group that left the FIFO before the
 request reached E0.
 
@@ -478,10 +484,11 @@ Every packet has one or two 64-bit flits. Flit 0 is the header.
      - Type-specific (below).
    * - ``[34:33]``
      - ``priv``
-     - Privilege level of the group that made the packet.
+     - Privilege level of the group that made the packet, or for a
+       ``flush`` or ``end`` COUNT that of the last group encoded before it.
    * - ``[32]``
      - ``virt``
-     - Virtualized mode of that group.
+     - Virtualized mode of the same group.
    * - ``[31:0]``
      - ``diff_low``
      - Bits 31:0 of the difference, or the SYNC fields.
@@ -691,7 +698,8 @@ The sink is the circular region of ``SINK_SIZE`` bytes at ``SINK_BASE``.
 Bursts are written in order from the base. A burst has ``AXI_CTRL.burst + 1``
 beats, cut short where it would cross a 4 KB boundary or the end of the
 region; the next burst then starts at the boundary, or at the base after the
-end. ``STATUS.wrapped`` is set when the master first returns to the base. An
+end. ``STATUS.wrapped`` is set when the AW of the burst that reaches the end
+of the region is raised, before any burst is written at the base. An
 AW is issued only when all beats of its burst are staged, W beats follow in
 AW order, and while ``axi_wready`` is high a burst's beats are sent on
 consecutive cycles. Up to four bursts may await their responses. At most one
@@ -699,7 +707,7 @@ AW is raised in five cycles, so W carries one beat per cycle with bursts of
 six beats or more. Five-beat bursts fill 256 of every 260 cycles, because a
 4 KB page ends with a burst of one beat.
 
-A flush (``COMMAND.flush``, or clearing ``TRACE_CTRL.enable``) runs in
+A flush (``COMMAND.flush``, or writing 0 to ``TRACE_CTRL.enable``) runs in
 this order. Every partition gets ``cfg_flush`` in the same cycle. The top
 waits for all four ``status_flush_done`` pulses, and then until the funnel has
 stored every packet that it had received from a partition before that
@@ -709,15 +717,21 @@ completing a half-filled beat. ``STATUS.busy`` clears when the last of these
 bursts has its response. Packets that arrive during the flush are stored
 after the flush point and written as usual.
 
-A partial burst is written on a flush, and when staged data has waited
-``IDLE_TIMEOUT`` cycles with no new packet (0 disables the timeout). A
-half-filled last beat is completed with a PAD flit first.
+A partial burst is written on a flush, and when data is staged and
+``IDLE_TIMEOUT`` cycles pass after a grant of the funnel without another
+grant (0 disables the timeout). The mark of this idle write falls three
+cycles later, so a packet granted in the two cycles before the mark is
+written in the same burst. A half-filled last beat is completed with a PAD
+flit first.
 
 A response other than OKAY stops tracing: ``STATUS.error`` is set with the
 response and its ID, ``TRACE_CTRL.enable`` is cleared, bursts already issued
 are completed, staged data is discarded and packets that arrive afterwards
-are discarded until tracing is enabled again. A packet whose first beat was
-already issued ends the written stream cut short, and a decoder drops it.
+are discarded until tracing starts again. An error response runs no flush,
+and ``STATUS.busy`` does not rise for it. Later error responses leave
+``STATUS`` as it is, and the response and ID of the first are kept until
+``STATUS.error`` is cleared, which clears them too. A packet whose first beat
+was already issued ends the written stream cut short, and a decoder drops it.
 Enabling starts every open hart with a SYNC whose reasons include
 ``enable``.
 
@@ -807,10 +821,11 @@ refused (status 3) and changes nothing.
    * - 0x010
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0x0000_0400
      - ``[0]`` tracing, ``[1]`` flush busy, ``[2]`` error (W1C), ``[4:3]``
        error response, ``[8:5]`` error ID, ``[9]`` wrapped (W1C), ``[10]``
-       staging empty.
+       staging empty (every stored flit has been read from the banks,
+       although the last burst's beats may still be on W).
    * - 0x014
      - ``SINK_BASE_LO``
      - RW
@@ -867,7 +882,9 @@ refused (status 3) and changes nothing.
      - RO
      - 0
      - Groups dropped at hart N's retire port and reported by an accepted
-       group (each report saturates at 255), modulo 2^32.
+       group (each report saturates at 255), modulo 2^32. A report carried
+       by a group that is discarded because the hart is disabled is not
+       counted.
    * - 0x048 + 0x10 N
      - ``HART_PACKETS``
      - RO
@@ -907,8 +924,8 @@ Requests that meet on one resource
    * - A burst read and a funnel write on one staging bank
      - The read goes first; the write waits in the write buffer and goes out
        with the next beat in a cycle in which neither bank is read.
-   * - ``SINK_BASE`` or ``SINK_SIZE`` written while tracing or while data is
-       staged
+   * - ``SINK_BASE`` or ``SINK_SIZE`` written while tracing or while
+       staging is not empty
      - Refused (status 3), no change.
    * - ``TRACE_CTRL`` predictor enables written while tracing
      - Each open stream starts its next group with a SYNC, reason
@@ -917,7 +934,16 @@ Requests that meet on one resource
      - Applies from the next group; the count since the last SYNC is kept.
    * - ``COMMAND.flush`` while a flush is in progress
      - No second flush; the response is done.
-   * - ``COMMAND.flush`` and the hart's enable falling in the same cycle
+   * - ``COMMAND`` with flush and sync set in one write
+     - Both are done. The order of the flush COUNT and the requested SYNC
+       in a hart's stream is free, because it depends on the groups in
+       flight.
+   * - ``TRACE_CTRL.enable`` written 1 while ``STATUS.error`` is set
+     - Tracing starts, with a SYNC whose reasons include ``enable``, once
+       ``STATUS.error`` is cleared. ``STATUS.tracing`` reads 0 until then.
+   * - A flush and the close of a stream (the hart's enable falling, or a
+       hart reset) reaching a partition at one group boundary, in the same
+       cycle or not
      - One END packet, which also answers the flush.
    * - A debug request while ``enc_rst_n`` is asserted
      - Not accepted (``dbg_req_ready`` low).
