@@ -217,12 +217,12 @@ offsets, each counted against the mean arrival at the unscheduled
      - +40 ps
      - the E0 group register to the banks' read enable and address; the
        read data have 222 ps into the counter loop and the read pins 72 ps
-       of hold at FF
+       of hold at FF (estimates)
    * - ``te_part``
      - ``rclk`` of the jump target cache
      - +20 ps
      - the E0 group register to the cache's read address; its read data
-       have 268 ps and ``ren_in`` only 27 ps of hold at FF
+       have 268 ps and ``ren_in`` only 27 ps of hold at FF (estimates)
    * - ``te_top``
      - ``clk`` of the four staging banks
      - -80 ps
@@ -231,9 +231,11 @@ offsets, each counted against the mean arrival at the unscheduled
 
 The routed partitions place the counter banks' read clocks at +32.7 ps and
 the cache's at +27.0 to +27.1 ps, and the staging banks arrive at -81.0 ps,
-each within 25 ps of the schedule. The ``enc_clk`` skew through both
-levels, less the offsets, is 82.5 ps, from partition 3's registers
-(531.5 ps) to the funnel's output registers (449.0 ps).
+each within 25 ps of the schedule. These arrivals are estimates, because the
+macros' clock pins load the tree as their typical views give them. The
+``enc_clk`` skew through both levels, less the offsets, is 82.5 ps, from
+partition 3's registers (531.5 ps) to the funnel's output registers
+(449.0 ps).
 
 Resets
 ------
@@ -301,6 +303,36 @@ the low half of the cycle. The scan flops have only ``QN``, so a chain
 passes its data inverted or not according to its parity, which the
 project's scan simulation reports for each chain.
 
+The crossing bounds and hold exceptions of the partition apply in shift mode
+as well, where the hart and ``enc_clk`` trees both carry ``scan_clk``. The
+hold of a capture cycle into the cells below is therefore not timed, and it
+would miss by about 67 to 120 ps at FF (estimate). Test patterns must mask
+every bit of these cells in capture, in each partition instance ``u_part0``
+to ``u_part3``, or patterns generated from the netlist will fail on good
+dice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - clock
+     - contents
+   * - ``u_fifo.u_read_pointer_to_hart.stage1``
+     - ``hart_clk``
+     - first stage of the read pointer's synchronizer
+   * - ``u_fifo.u_ready_to_hart.stage1``
+     - ``hart_clk``
+     - first stage of the ready flag's synchronizer
+   * - ``u_fifo.u_write_pointer_to_enc.stage1``
+     - ``enc_clk``
+     - first stage of the write pointer's synchronizer
+   * - ``u_fifo.u_hart_reset_to_enc.stage1``
+     - ``enc_clk``
+     - first stage of the hart reset's synchronizer
+   * - ``u_intake.item``
+     - ``enc_clk``
+     - group register (E0), loaded from the FIFO entries
+
 What the cluster's flow must provide
 ------------------------------------
 
@@ -326,15 +358,29 @@ own, and read the top's constraints of the mode. The project's
 Open items
 ----------
 
-None. Both levels pass sign-off under the release bars, and every one of
-the project's own targets is met in run r26, from which release 1.2 was
-cut. What the project knows to be thin, so that the cluster's own runs
-look there first:
+Both levels pass sign-off under the release bars in run r26, from which
+release 1.2 was cut, and the project's own checks pass there. Two items
+remain open:
 
-* Flat shift-mode hold at FF is +2.6 ps, from ``axi_bvalid`` to
-  ``u_axi_master.error_id[0]``, and functional hold at FF +6.2 ps inside a
-  partition; a flat run of the cluster that reads other port drivers or
-  clock latencies may see these paths first.
+* Hold in shift mode is not met for a capture cycle into the cells listed
+  under Test, the partitions' synchronizer first stages and group
+  registers. The partition's crossing exceptions also apply in shift mode,
+  where both trees carry ``scan_clk``, so sign-off does not time these
+  paths, and test patterns must mask the cells.
+* The kit gives the SRAMs a typical view only (0.7 V, 25 C). At every
+  corner their arcs are derated by 10%, while their own setup and hold
+  checks keep the typical values. Every slack at SS and FF in these notes
+  is the worst over all endpoints, the macro pins among them, so it is an
+  estimate, as are the macros' clock arrivals and the macro figures in the
+  skew schedule.
+
+What the project knows to be thin, so that the cluster's own runs look
+there first:
+
+* Flat shift-mode hold at FF is +2.6 ps (estimate), from ``axi_bvalid`` to
+  ``u_axi_master.error_id[0]``, and functional hold at FF +6.2 ps
+  (estimate) inside a partition; a flat run of the cluster that reads other
+  port drivers or clock latencies may see these paths first.
 * The partition's timing views give no arc to the outputs that it ties
   low (``link_data[56:50]``),
   so the top's flow buffers those nets against the slew limit by rule
@@ -342,7 +388,4 @@ look there first:
 * The top's repairs of port hold run after global routing, whose estimate
   read the scan inputs' hold at SS 40 ps or more better than sign-off; the
   150 ps margin on the scan inputs covers that gap in run r26, where flat
-  shift-mode hold at SS is +9.7 ps.
-
-The kit gives the SRAMs a typical view only, so every timing figure through
-a macro is taken at SS with an extra 10% derate.
+  shift-mode hold at SS is +9.7 ps (estimate).

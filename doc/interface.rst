@@ -80,8 +80,8 @@ the effects below.
        sink's AXI port is expected to share this reset. ``dbg_req_ready``
        is low while the reset is asserted and until the first ``enc_clk``
        cycle in which the reset synchronizer has released. Retire ports drop
-       offered groups from the assertion of ``enc_rst_n`` until the encoder
-       side of their FIFO is running again.
+       and count offered groups from the assertion of ``enc_rst_n`` until
+       the encoder side of their FIFO is running again.
 
 No port accepts a transfer while the logic behind it is in reset. The
 hart-side logic of partition N is in reset while ``hartN_rst_n`` is low and
@@ -98,9 +98,12 @@ Each hart has a retire port on its own clock: ``hartN_retire_valid`` and
 ``hartN_retire_data[179:0]``. There is no ready. A group is offered by
 holding ``retire_valid`` high for one ``hartN_clk`` cycle. It is accepted if
 the retire FIFO has room and the partition is accepting; otherwise it is
-dropped. Dropped groups are counted in the partition's drop counter, and the
-next accepted group carries the number of groups dropped just before it,
-saturating at 255.
+dropped. The partition does not accept from the assertion of ``enc_rst_n``
+until the encoder side of its FIFO runs again, nor after a hart reset until
+the encoder side has finished its sequence (see Clocks and resets). Dropped
+groups are counted in the partition's drop counter, and the next accepted
+group carries the number of groups dropped just before it, saturating at
+255.
 
 A group holds up to four retired instructions of one privilege level in
 program order, the targets of at most two taken instructions, and an optional
@@ -367,7 +370,7 @@ Hits and events
 
 Each correct prediction (a branch direction, a cache hit, a return-stack hit)
 increments the hart's hit count. Jumps, calls and other instructions do not
-count. The events below each produce one packet, in program order. Each
+count. The events below produce their packets in program order. Each
 packet carries the hits counted since the previous packet of its hart, and
 resets the count to 0.
 
@@ -934,6 +937,12 @@ Requests that meet on one resource
      - Applies from the next group; the count since the last SYNC is kept.
    * - ``COMMAND.flush`` while a flush is in progress
      - No second flush; the response is done.
+   * - ``TRACE_CTRL.enable`` written 0 while a flush is in progress
+     - A flush of its own follows when the running one completes, and
+       ``STATUS.busy`` stays set until the second is done.
+   * - ``IDLE_TIMEOUT`` written while data is staged
+     - The new value applies at once, counted from the last packet granted.
+       Data that has already waited longer is written at once.
    * - ``COMMAND`` with flush and sync set in one write
      - Both are done. The order of the flush COUNT and the requested SYNC
        in a hart's stream is free, because it depends on the groups in

@@ -95,7 +95,8 @@ clock, select ``scan_clk`` when ``test_mode`` is 1. A partition therefore sees
 ``scan_clk`` on both of its clock ports in shift mode. ``test_mode`` is set by
 case analysis in both modes (0 in func, 1 in shift). ``scan_en`` is held at 0
 in func and left free in shift, so the shift mode times the shift and the
-capture cycle at 100 MHz.
+capture cycle at 100 MHz, apart from the hold of a capture into the crossings'
+first stages and the group register (see Test).
 
 Resets
 ------
@@ -110,15 +111,23 @@ two-stage reset synchronizer (``te_reset_sync``). Logic behind the
 synchronizer uses a synchronous reset, because the kit's scan flops have no
 asynchronous reset and all functional flops must be scan flops.
 
-No reset acts asynchronously on logic that keeps running on another
-clock. The hart reset reaches the encoder side through a two-stage
-synchronizer (``te_sync``) on ``enc_clk``, for both its assertion and its
-release. The write side of the retire FIFO stops at once, and while the
-synchronized reset is asserted the read side follows the write pointer, so
-that the groups still in the FIFO are discarded without a pointer jump across
-the crossing. The encoder side then lets the groups already past E0 finish
+Apart from the reset synchronizers, no reset acts asynchronously on logic
+that keeps running on another clock. The hart reset reaches the encoder side
+through a two-stage synchronizer (``te_sync``) on ``enc_clk``, for both its
+assertion and its release. The write side of the retire FIFO stops at once,
+and while the synchronized reset is asserted the read side follows the write
+pointer, so that the groups still in the FIFO are discarded without a pointer
+jump across the crossing. The encoder side then lets the groups already past E0 finish
 with the old predictor state, sends the END packet with the pending hits if
-the stream is open, clears its predictor state, and opens the next stream with a SYNC.
+the stream is open, clears its predictor state, and opens the next stream with
+a SYNC.
+
+The encoder reset reaches the hart side of each retire FIFO through a reset
+synchronizer of its own on ``hart_clk`` (``u_fifo.u_enc_reset_hart``). It
+asserts with ``enc_rst_n``, so writes stop at once and no group enters the
+FIFO that the reset empties, and its release is synchronized. The write
+pointer is held clear meanwhile, and offered groups are dropped and counted
+until the encoder side is ready again.
 
 Partition
 ---------
@@ -279,8 +288,11 @@ more keep W busy. A 4 KB page takes 51 bursts of five beats and one of one
 beat, so five-beat bursts fill 256 of every 260 cycles (98.5%). A pair of read-ahead registers covers the one-cycle read
 latency of the banks, so that W carries one beat per cycle while
 ``axi_wready`` is high. Up to four bursts may await their responses. A
-partial burst is written on a flush, or after ``IDLE_TIMEOUT`` cycles with no
-new packet. An error response stops tracing and is reported in ``STATUS``.
+partial burst is written on a flush, or once ``IDLE_TIMEOUT`` cycles have
+passed since the last packet. The idle count runs on to saturation rather than
+stopping at the timeout, so a timeout written below the time already waited
+expires at once. An error response stops tracing and is reported in
+``STATUS``.
 
 Debug decoder
 ~~~~~~~~~~~~~
@@ -329,16 +341,17 @@ register files to one clock.
      - 256 beats of 128 bits
 
 The kit gives these macros a typical view only (0.7 V, 25 C), with a read of
-218 ps, a setup of 50 ps and a hold of 50 ps on each input. Timing at SS is
-taken from that view with an extra 10% derate, so each macro figure in this
-manual is an estimate. All macro pins lie on the west edge on M4, and M1 to M4
-are blocked over the macro.
+218 ps, a setup of 50 ps and a hold of 50 ps on each input. At every corner
+the macros' arcs are taken from that view with a 10% derate (0.90 early, 1.10
+late), while their own setup and hold checks are not derated and keep the
+typical values, so each macro figure in this manual is an estimate. All macro
+pins lie on the west edge on M4, and M1 to M4 are blocked over the macro.
 
 Timing
 ------
 
 Timing is closed at SS, 0.63 V and 100 C with 5% OCV on cells and nets, and
-for hold also at FF. The macros carry the extra 10% derate.
+for hold also at FF, with the macros derated as given under Memories.
 
 Critical loops
 ~~~~~~~~~~~~~~
@@ -360,10 +373,10 @@ decoder's model updates once per group.
      - 75
    * - write-data fanout
      - 70
-   * - write setup, 50 x 1.10
-     - 55
+   * - write setup, typical
+     - 50
    * - total, about 600 with wires
-     - 590
+     - 585
 
 Against 1,111 - 35 = 1,076 ps, the loop keeps about 470 ps of slack. The
 return stack loop (read mux, compare, pointer update, write enable) comes
@@ -895,9 +908,13 @@ registers by their valid bits.
 In shift mode all clock pins carry ``scan_clk``, so the paths that cross
 between functional domains become same-clock paths between the hart and
 ``enc_clk`` trees. The trees differ by about 240 ps, and these paths would
-fail hold at FF. They keep their functional bound in shift mode, set by pin
-and with a reason, because capture across two functional domains is not a
-test path.
+miss hold by about 67 to 120 ps at FF. They keep their functional bound and
+hold exceptions in shift mode, set by pin and with a reason, so the hold of a
+capture cycle into the synchronizers' first stages and into the group
+register is not timed. Test patterns must mask these cells in capture,
+because patterns generated from the netlist would otherwise fail on good
+dice. The cells are listed in *Tuxford-TE integration notes*, section
+"Test".
 
 Verification
 ------------
