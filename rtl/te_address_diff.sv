@@ -31,12 +31,7 @@ module te_address_diff
   assign reported[0] = last_reported;
 
   for (genvar p = 0; p < POSITIONS; p++) begin : g_previous
-    if (p == POS_TRAP) begin : g_trap
-      // a trap always follows the COUNT at its trap point
-      assign previous[p] = ordered.position[POS_TAIL].resume;
-    end else begin : g_chain
-      assign previous[p] = reported[p];
-    end
+    assign previous[p] = reported[p];
     assign reported[p+1] = packet[p] ? ordered.position[p].resume : reported[p];
   end
 

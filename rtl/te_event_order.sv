@@ -57,7 +57,7 @@ module te_event_order
   logic [HITS_BITS-1:0] group_hits;
   logic [HITS_BITS-1:0] hits_next;
 
-  assign tail_packet = outcome.info.token ? outcome.info.count_packet : outcome.info.trap;
+  assign tail_packet = outcome.info.token ? outcome.info.count_packet || outcome.info.trap_token : outcome.info.trap;
   assign tail_marker = outcome.info.token && !outcome.info.count_packet && outcome.info.flush_done;
   assign group_hits = first[SLOTS] ? running[SLOTS] : HITS_BITS'(local_hits[SLOTS]);
 
@@ -95,19 +95,14 @@ module te_event_order
     assign events[i+1].resume = outcome.slot_next[i];
   end
 
-  // A trap group's tail is the COUNT at the trap point, which carries the
-  // group's hits; the TRAP after it carries none.
   assign valid_next[POS_TAIL] = outcome_valid && (tail_packet || tail_marker);
-  assign events[POS_TAIL].kind = PKT_COUNT;
-  assign events[POS_TAIL].info = outcome.info.token ? outcome.info.count_reason : COUNT_TRAP;
+  // A trap group's tail is the COUNT at the trap point, with the group's hits.
+  // The trap token after it makes the TRAP, whose hits are then 0.
+  assign events[POS_TAIL].kind = outcome.info.trap_token ? PKT_TRAP : PKT_COUNT;
+  assign events[POS_TAIL].info = outcome.info.trap_token ? {outcome.info.trap_interrupt, 1'b0}
+                                : outcome.info.token ? outcome.info.count_reason : COUNT_TRAP;
   assign events[POS_TAIL].hits = outcome.info.token ? hits : group_hits;
   assign events[POS_TAIL].resume = outcome.info.tail;
-
-  assign valid_next[POS_TRAP] = group && outcome.info.trap;
-  assign events[POS_TRAP].kind = PKT_TRAP;
-  assign events[POS_TRAP].info = {outcome.info.trap_interrupt, 1'b0};
-  assign events[POS_TRAP].hits = '0;
-  assign events[POS_TRAP].resume = outcome.info.handler;
 
   te_ordered_t ordered_next;
 

@@ -74,7 +74,6 @@ module te_group_decode
   logic [SLOTS-1:0] slot_second;
   logic [SLOTS-1:0] slot_taken;
   te_address_t [SLOTS-1:0] slot_next;
-  te_address_t handler;
   te_address_t point;
   te_address_t resume;
   logic [1:0] branch_served;
@@ -98,7 +97,6 @@ module te_group_decode
     .slot_second(slot_second),
     .slot_taken(slot_taken),
     .slot_next(slot_next),
-    .handler(handler),
     .point(point),
     .resume(resume),
     .branch_served(branch_served),
@@ -260,11 +258,13 @@ module te_group_decode
     decoded_next.info.priv = item.token ? last_priv : item.group[G_PRIV_LSB +: 2];
     decoded_next.info.virt = item.token ? last_virt : item.group[G_VIRT];
     decoded_next.info.trap = !item.token && item.group[G_TRAP];
-    decoded_next.info.trap_interrupt = item.group[G_INTERRUPT];
-    decoded_next.info.cause = item.group[G_CAUSE_LSB +: 7];
+    // A trap token reports the handler, which its group left in last_resume,
+    // and takes the cause from that group, in E1 as the token arrives.
+    decoded_next.info.trap_interrupt = item.trap ? decoded.info.trap_interrupt : item.group[G_INTERRUPT];
+    decoded_next.info.cause = item.trap ? decoded.info.cause : item.group[G_CAUSE_LSB +: 7];
     decoded_next.info.address = item.group[G_ADDR_LSB +: ADDR_BITS];
+    decoded_next.info.trap_token = item.token && item.trap;
     decoded_next.info.tail = item.token ? last_resume : point;
-    decoded_next.info.handler = handler;
     decoded_next.slot_class = item.token ? '0 : slot_class;
     decoded_next.slot_second = slot_second;
     decoded_next.slot_taken = slot_taken;

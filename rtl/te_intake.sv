@@ -26,6 +26,8 @@ module te_intake
   logic flush_pending;
   logic reset_pending;
   logic enable_pending;
+  logic trap_insert;
+  logic stream_insert;
   logic token_insert;
   logic group_load;
   logic start_end;
@@ -37,8 +39,11 @@ module te_intake
   assign start_reset = hart_in_reset && !hart_reset_last;
   assign start_end = (enable_last && !cfg_enable) || start_reset;
 
-  // tokens go ahead of the FIFO
-  assign token_insert = end_pending || flush_pending;
+  // Tokens go ahead of the FIFO. A trap group in E0 is followed at once by
+  // its trap token, which makes the TRAP after the group's trap point.
+  assign trap_insert = item_valid && !item.token && item.group[G_TRAP];
+  assign stream_insert = !trap_insert && (end_pending || flush_pending);
+  assign token_insert = trap_insert || stream_insert;
   assign fifo_read = advance && !token_insert && fifo_not_empty && !hart_in_reset;
   assign group_load = fifo_read && cfg_enable;
 
@@ -55,7 +60,7 @@ module te_intake
       enable_last <= cfg_enable;
       hart_reset_last <= hart_in_reset;
 
-      if (advance && token_insert) begin
+      if (advance && stream_insert) begin
         end_pending <= start_end;
         flush_pending <= cfg_flush;
         reset_pending <= start_reset;
@@ -78,10 +83,11 @@ module te_intake
 
   always_comb begin
     item_next.token = token_insert;
-    item_next.end_stream = end_pending;
-    item_next.flush = flush_pending && !end_pending;
-    item_next.flush_done = flush_pending;
-    item_next.hart_reset = reset_pending;
+    item_next.trap = trap_insert;
+    item_next.end_stream = stream_insert && end_pending;
+    item_next.flush = stream_insert && flush_pending && !end_pending;
+    item_next.flush_done = stream_insert && flush_pending;
+    item_next.hart_reset = stream_insert && reset_pending;
     item_next.enabled = enable_pending;
     item_next.dropped = fifo_data[GROUP_BITS +: DROP_BITS];
     item_next.group = fifo_data[GROUP_BITS-1:0];

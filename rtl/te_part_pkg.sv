@@ -13,13 +13,12 @@ package te_part_pkg;
   localparam int JTC_INDEX_BITS = $clog2(JTC_ENTRIES);
   localparam int STACK_COUNT_BITS = $clog2(RAS_DEPTH + 1);
 
-  // Packet positions of one group: sync, four slots, the tail, then the trap.
-  // The tail is a token's COUNT, or a trap group's COUNT at the trap point;
-  // the TRAP that follows it reports the handler.
-  localparam int POSITIONS = 7;
+  // Packet positions of one item: sync, four slots, then the tail. The tail
+  // of a trap group is the COUNT at its trap point, and its TRAP is a token
+  // of its own that E0 inserts right after it.
+  localparam int POSITIONS = 6;
   localparam int POS_SYNC = 0;
   localparam int POS_TAIL = 5;
-  localparam int POS_TRAP = 6;
 
   // flit bits 56:50 are zero in both flit kinds and are not stored
   localparam int FLIT_BITS = 57;
@@ -39,6 +38,7 @@ package te_part_pkg;
   // E0 group register
   typedef struct packed {
     logic                  token;
+    logic                  trap;
     logic                  end_stream;
     logic                  flush;
     logic                  flush_done;
@@ -51,6 +51,7 @@ package te_part_pkg;
   // group fields carried from E1 to E3
   typedef struct packed {
     logic                   token;
+    logic                   trap_token;
     logic                   count_packet;
     logic [1:0]             count_reason;
     logic                   flush_done;
@@ -65,7 +66,6 @@ package te_part_pkg;
     logic [6:0]             cause;
     te_address_t            address;
     te_address_t            tail;
-    te_address_t            handler;
   } te_group_info_t;
 
   // E1 output

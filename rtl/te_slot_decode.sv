@@ -11,7 +11,6 @@ module te_slot_decode
   output logic [SLOTS-1:0]            slot_second,
   output logic [SLOTS-1:0]            slot_taken,
   output te_address_t [SLOTS-1:0]     slot_next,
-  output te_address_t                 handler,
   output te_address_t                 point,
   output te_address_t                 resume,
 
@@ -167,6 +166,8 @@ module te_slot_decode
 
     assign slot_row[i] = slot_low[i][7] ? base_row_up[choice[i]] : base_row[choice[i]];
   end
+
+  te_address_t handler;
 
   assign handler = after_first[SLOTS] ? target[1] : target[0];
 
