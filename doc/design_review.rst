@@ -231,3 +231,72 @@ specification. It found no functional fault, and the findings below.
      - low
      - The specification says so, and that a decoder drops the packet.
      - bench: AXI error run
+
+Trap point
+----------
+
+A trap was reported by one TRAP packet from the last reported address to
+the handler, carrying the hits. The instructions retired between the last
+counted hit and the trap left no mark, so a decoder could not place an
+interrupt or exception inside straight-line code, and a call that might or
+might not have retired before the trap left its return stack one entry off.
+A trap group now makes a COUNT with reason ``trap`` at the trap point
+(``a_count``), which carries the hits, and then the TRAP from the trap point
+to the handler. The change was reviewed with only the requirements, the
+design manual and the interface manual in hand. The cases that held were a
+trap with ``count`` 0, traps after a call, an indirect call, a return and a
+direct jump, a COUNT ``full`` in the trap group, a trap group that opens a
+SYNC, a flush or END around a trap group, a trap point two flits away, two
+traps in consecutive groups, a trap return followed by a trap, a trap with
+``bp_enable`` low, the 8-flit queue against 12 flits, the 11-cycle bound to
+the funnel, the funnel's rate, the staging buffer and the sink, and the E4
+address chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - With ``count`` 0 the retire port defined ``addr`` only as the address
+       of slot 0, and ``priv`` and ``virt`` as those of the slots. A hart
+       that drives ``addr`` 0 in a trap-only group makes a COUNT at
+       address 0, and the decoder's walk from the last reported address
+       never reaches it.
+     - medium
+     - With ``count`` 0, ``addr`` is the address at which the trap is
+       taken, and ``priv`` and ``virt`` are the mode that it is taken from.
+     - bench: trap groups with ``count`` 0 after a branch, decoded against
+       the reference model
+   * - 21
+     - The resume address was defined as the address of the instruction
+       that runs after the event, which the COUNT at a trap point and a
+       hart reset's END do not follow.
+     - low
+     - Each row of the events table gives its packet's resume address, the
+       point where a decoder's walk ends.
+     - bench: every run checks each packet's difference against the
+       reference model
+   * - 22
+     - A trap inside a loop that holds no predicted instruction (``j .``,
+       a ``wfi`` loop) is placed at the loop's first pass, since passes are
+       not counted.
+     - low
+     - None in the design, because no instruction count is traced. The
+       interface manual says where a decoder places such a trap.
+     - none
+   * - 23
+     - A worst trap group hands over six packets, so the FIFO is not read
+       for six cycles. A hart retiring back to back at 750 MHz offers five
+       groups meanwhile, while the pointer synchronizers keep three to five
+       entries looking occupied, so up to two groups can drop with no link
+       backup at all.
+     - low
+     - Drops are legal and are reported by the next SYNC. The design manual
+       derives the loss.
+     - bench: the overflow run checks that each drop is reported by the
+       next SYNC; no run drives a worst trap group at the full hart rate

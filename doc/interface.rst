@@ -124,7 +124,8 @@ trap that follows the last instruction.
        are ignored.
    * - ``[73:27]``
      - ``addr``
-     - Halfword address of slot 0 (address bits 47:1).
+     - Halfword address of slot 0 (address bits 47:1). With ``count`` 0,
+       the address of the instruction at which the trap is taken.
    * - ``[120:74]``
      - ``target0``
      - Halfword target of the first taken transfer.
@@ -142,10 +143,12 @@ trap that follows the last instruction.
      - Exception or interrupt code.
    * - ``[178:177]``
      - ``priv``
-     - Privilege level of the slots (0 user, 1 supervisor, 3 machine).
+     - Privilege level of the slots (0 user, 1 supervisor, 3 machine), or
+       with ``count`` 0 the level that the trap is taken from.
    * - ``[179]``
      - ``virt``
-     - The slots ran in a virtualized mode.
+     - The slots ran in a virtualized mode (with ``count`` 0, the mode
+       that the trap is taken from).
 
 .. list-table:: Slot descriptor
    :header-rows: 1
@@ -402,8 +405,9 @@ resets the count to 0.
      - COUNT, reason ``flush`` or ``end``
      - the resume address of the last group encoded before it
 
-The resume address is the address of the instruction that runs after the
-event. Each packet carries the difference between its resume address and the
+The table gives each packet's resume address, where a decoder's walk along
+the program ends. For most events it is the address of the instruction that
+runs next. Each packet carries the difference between its resume address and the
 previous packet's resume address of the same hart (the last reported
 address), as a 47-bit two's-complement number of halfwords. After a SYNC the
 last reported address is the SYNC's address.
@@ -411,7 +415,10 @@ last reported address is the SYNC's address.
 A trap is reported by two packets. The COUNT at the trap point carries the
 hits counted before it, so a decoder can place a trap inside straight-line
 code, and the TRAP that follows carries no hits and the difference from the
-trap point to the handler.
+trap point to the handler. A decoder places the trap at the first arrival at
+the trap point after the counted hits. Passes through a loop that holds no
+predicted instruction are not counted, so a trap taken inside such a loop
+(``j .``, or a ``wfi`` loop) is placed in its first pass.
 
 A group without a trap produces at most five packets: a SYNC and four events
 (two branches and two taken transfers, which a COUNT can replace). A group

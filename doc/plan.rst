@@ -178,12 +178,24 @@ only when all its flits fit, and E0 to E4 hold while a group is still being
 handed over. A group of any size then drains through the queue. When the link
 backs up, the FIFO absorbs the stall, and a full FIFO drops groups.
 
-E3 gives each packet of a group a fixed position: the SYNC, one per slot,
-the tail (a flush or END COUNT of a token, or the COUNT at a trap point) and
-the TRAP. E4 subtracts each position's resume address from the one reported
-before it, along a chain through the positions. The TRAP always follows the
-COUNT at its trap point, so its subtractor takes the trap point directly and
-the chain is no longer than it is without traps.
+The hold also costs FIFO entries without any backup. The FIFO is not read
+while a worst trap group hands over its six packets (6.7 ns), in which a hart
+at 750 MHz offers five more groups, while the round trip through the write
+and read pointers' synchronizers keeps three to five of the eight entries
+looking occupied to the writer. A hart that retires groups back to back
+around such a group can therefore lose up to two groups, which its next SYNC
+reports as an overflow. A trap group with no slot packet hands over two
+packets and loses none.
+
+E3 gives each packet of an item a fixed position: the SYNC, one per slot,
+and the tail, which is a token's packet or a trap group's COUNT at the trap
+point. E4 subtracts each position's resume address from the one reported
+before it, along a chain through the positions. The TRAP is a token that E0
+inserts right after its trap group, ahead of any flush or END token, so a
+trap group takes two items and no position or address is added. The trap
+group leaves its handler as the last resume address, which the token
+reports, and the token takes the cause from the group while the group is in
+E1.
 
 Predictor
 ~~~~~~~~~
