@@ -23,6 +23,7 @@ package te_model;
   localparam bit [1:0] COUNT_FULL = 2'd0;
   localparam bit [1:0] COUNT_FLUSH = 2'd1;
   localparam bit [1:0] COUNT_END = 2'd2;
+  localparam bit [1:0] COUNT_TRAP = 2'd3;
 
   // sync reason bits
   localparam int R_ENC_RESET = 0;
@@ -424,7 +425,9 @@ package te_model;
         a = next;
       end
 
+      // trap point, then the handler
       if (group_trap(g)) begin
+        emit(COUNT, COUNT_TRAP, a);
         a = group_target(g, used);
         emit(TRAP, {group_interrupt(g), 1'b0}, a, group_cause(g));
       end

@@ -38,6 +38,7 @@ package te_check;
     longint      done;
     bit          with_flush;
     bit          power_up;
+    bit          queued;
   } event_t;
 
   typedef enum int {STORED_PACKET, STORED_BREAK, STORED_EPOCH} stored_kind_t;
@@ -69,6 +70,7 @@ package te_check;
       e.done = -1;
       e.with_flush = with_flush;
       e.power_up = 0;
+      e.queued = 0;
       events.push_back(e);
     endfunction
 
@@ -446,6 +448,15 @@ package te_check;
       return e.kind == kind && (e.hart == hart || e.hart < 0) && !used.exists(k);
     endfunction
 
+    // A flush that a disable queues behind a running flush starts when that one completes, so it is answered by a COUNT
+    // flush at any time until busy clears, or by nothing when the stream is closed by then.
+    function bit answerable_flush(int k, stored_t s);
+      event_t e = record.events[k];
+      if (!unused_event(k, EV_FLUSH) || e.cycle >= s.cycle + TOLERANCE)
+        return 0;
+      return !e.queued || e.done < 0 || s.arrival <= e.done;
+    endfunction
+
     function void mark_encoded(int q);
       encoded[q] = 1;
       epoch_groups++;
@@ -474,7 +485,7 @@ package te_check;
           error($sformatf("%s encoded after the hart was disabled or reset at cycle %0d without an END", group_text(q), e.cycle));
           return;
         end
-        if (unused_event(k, EV_FLUSH)) begin
+        if (unused_event(k, EV_FLUSH) && !e.queued) begin
           error($sformatf("no COUNT flush for the flush at cycle %0d before %s", e.cycle, group_text(q)));
           return;
         end
@@ -650,7 +661,7 @@ package te_check;
           used[k] = 1;
         if (unused_event(k, EV_SYNC_REQUEST) && (reasons[R_REQUEST] || (!was_open && e.cycle + MARGIN < o.cycle)))
           used[k] = 1;
-        if (!was_open && (unused_event(k, EV_FLUSH) || unused_event(k, EV_DISABLE)) && e.cycle + MARGIN < o.cycle)
+        if (!was_open && ((unused_event(k, EV_FLUSH) && !e.queued) || unused_event(k, EV_DISABLE)) && e.cycle + MARGIN < o.cycle)
           used[k] = 1;
       end
 
@@ -852,7 +863,7 @@ package te_check;
           open = 0;
       end else if (reason == COUNT_FLUSH) begin
         foreach (record.events[k])
-          if (unused_event(k, EV_FLUSH) && record.events[k].cycle < s.cycle + TOLERANCE) begin
+          if (answerable_flush(k, s)) begin
             flush_event = k;
             break;
           end
@@ -883,7 +894,7 @@ package te_check;
           return;
         end
         foreach (record.events[k])
-          if (unused_event(k, EV_FLUSH) && record.events[k].cycle < s.cycle + TOLERANCE) begin
+          if (unused_event(k, EV_FLUSH) && !record.events[k].queued && record.events[k].cycle < s.cycle + TOLERANCE) begin
             if (record.events[k].cycle + MARGIN < disable_cycle) begin
               error($sformatf("no COUNT flush for the flush at cycle %0d before %s", record.events[k].cycle, stored_text(next_packet)));
               return;
@@ -955,8 +966,11 @@ package te_check;
         event_t e = record.events[k];
         if (e.cycle >= s.cycle + TOLERANCE)
           continue;
-        if (header_info(s.packet.header) == COUNT_FLUSH && unused_event(k, EV_FLUSH) && (bound < 0 || e.cycle < bound))
-          bound = e.cycle;
+        if (header_info(s.packet.header) == COUNT_FLUSH && answerable_flush(k, s)) begin
+          longint at = e.queued ? e.done : e.cycle;
+          if (at >= 0 && (bound < 0 || at < bound))
+            bound = at;
+        end
         if (header_info(s.packet.header) == COUNT_END && (unused_event(k, EV_DISABLE) || (unused_event(k, EV_HART_RESET) && !ended.exists(k))) &&
             e.cycle > bound)
           bound = e.cycle;
@@ -1059,7 +1073,8 @@ package te_check;
         resync_overflow();
         return;
       end
-      if ((kind == SYNC || (kind == COUNT && header_info(s.packet.header) != COUNT_FULL)) && place_boundary_packet())
+      if ((kind == SYNC || (kind == COUNT && (header_info(s.packet.header) == COUNT_FLUSH || header_info(s.packet.header) == COUNT_END))) &&
+          place_boundary_packet())
         return;
 
       while (!failed) begin
@@ -1161,7 +1176,7 @@ package te_check;
       if (final_disable >= 0 && open)
         fail($sformatf("hart %0d: no END after the final disable at cycle %0d", hart, final_disable));
       foreach (record.events[k])
-        if (unused_event(k, EV_FLUSH) && open)
+        if (unused_event(k, EV_FLUSH) && !record.events[k].queued && open)
           fail($sformatf("hart %0d: no COUNT flush for the flush at cycle %0d", hart, record.events[k].cycle));
       if (no_loss)
         foreach (record.offers[hart][q])

@@ -1027,6 +1027,17 @@ package te_stimulus;
       b.add(K_RETURN, 0, 1, base - (47'd1 << 40));
       return b.finish();
     endfunction
+
+    // worst trap group, for bp_enable low: three slot packets, the trap point and the TRAP
+    function group_t worst_trap(haddr_t base, int n);
+      haddr_t far = base + (47'd1 << 40) + haddr_t'(n * 64);
+      b.start(base + haddr_t'(n * 64));
+      b.add(K_BRANCH, 1, 0);
+      b.add(K_BRANCH, 1, 0);
+      b.add(K_IJUMP, 1, 1, far);
+      b.trap(n[0], 7'(n), base - (47'd1 << 40));
+      return b.finish();
+    endfunction
   endclass
 
 endpackage

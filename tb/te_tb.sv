@@ -60,6 +60,7 @@ module te_tb;
   logic         enc_rst_n = 0;
   logic         hart_rst_n [4] = '{0, 0, 0, 0};
   bit           clocks_on = 0;
+  realtime      enc_edge_ns = 0;
   realtime      hart_edge_ns [4];
 
   logic         hart_retire_valid [4];
@@ -163,6 +164,7 @@ module te_tb;
     wait (clocks_on);
     forever begin
       enc_clk = 1;
+      enc_edge_ns = $realtime;
       if (test_clocking) begin
         scan_clk = 1;
         for (int h = 0; h < 4; h++) begin
@@ -228,6 +230,7 @@ module te_tb;
 
   // retire ports
   bit       offering [4] = '{0, 0, 0, 0};
+  realtime  offer_from [4] = '{0, 0, 0, 0};
   int       stall_pct [4];
   bit       offer_valid [4] = '{0, 0, 0, 0};
   group_t   offer_data [4];
@@ -251,7 +254,7 @@ module te_tb;
       end
       offer_valid[h] = 0;
       g = '0;
-      if (offering[h] && !(stall_pct[h] > 0 && hart_rng[h].percent(stall_pct[h])))
+      if (offering[h] && $realtime + hart_period_ns[h] >= offer_from[h] && !(stall_pct[h] > 0 && hart_rng[h].percent(stall_pct[h])))
         offer_valid[h] = source[h].next(g);
       offer_data[h] = g;
       hart_retire_valid[h] <= #(DRIVE_NS) offer_valid[h];
@@ -295,6 +298,7 @@ module te_tb;
   int         aw_ready_pct;
   int         w_ready_pct;
   bit         axi_hold;
+  int         b_delay_min;
   int         b_delay_max;
   int         error_burst;
   bit [1:0]   error_resp;
@@ -450,7 +454,7 @@ module te_tb;
           min_beat_pct = pct;
         b_id_q.push_back(aw_id_q[0]);
         b_resp_q.push_back(aw_number_q[0] == error_burst ? error_resp : 2'b00);
-        b_time_q.push_back(enc_cycle + longint'(bus_rng.range(0, b_delay_max)));
+        b_time_q.push_back(enc_cycle + longint'(bus_rng.range(b_delay_min, b_delay_max)));
         void'(aw_addr_q.pop_front());
         void'(aw_len_q.pop_front());
         void'(aw_partial_q.pop_front());
@@ -787,14 +791,15 @@ module te_tb;
   endtask
 
   task automatic enc_reset(real phase, real hold_ns, bit enable_first = 0);
-    bit [31:0] value;
-    int id;
-    int status;
-    longint cycle;
-    int gap_pct = dbg_gap_pct;
     bit [31:0] trace_ctrl = m_trace_ctrl | 32'h1;
     @(posedge enc_clk);
     #(phase * period_ns);
+    enc_reset_assert();
+    #(hold_ns);
+    enc_reset_release(enable_first ? trace_ctrl : 0);
+  endtask
+
+  task automatic enc_reset_assert();
     enc_rst_n = 0;
     stream.restart(STORED_EPOCH, enc_cycle, enc_cycle);
     dbg_expects.delete();
@@ -803,7 +808,16 @@ module te_tb;
     mirror_reset();
     expect_known = 0;
     flush_pending = 0;
-    #(hold_ns);
+  endtask
+
+  // a nonzero trace_ctrl is written in the first cycle after the release, else ID is read
+  task automatic enc_reset_release(bit [31:0] trace_ctrl);
+    bit [31:0] value;
+    int id;
+    int status;
+    longint cycle;
+    int gap_pct = dbg_gap_pct;
+    bit enable_first = trace_ctrl != 0;
 
     // request waiting for the first cycle after release
     dbg_gap_pct = 0;
@@ -1319,6 +1333,7 @@ module te_tb;
       enable_all();
     end
     wait_ns(1500);
+    reset_drop_case();
 
     // Test mode puts scan_clk on every clock pin and bypasses the reset synchronizers, so the four partitions
     // leave each reset in the same cycle and, given the same groups, must open their streams alike.
@@ -1345,7 +1360,124 @@ module te_tb;
     finish_run();
     compare_harts(enc_reset_cycle, "enc_rst_n in test mode");
     compare_harts(hart_reset_cycle, "hart resets in test mode");
+    check_reset_drops();
   endtask
+
+  // groups offered as enc_rst_n falls
+  localparam int DROP_ROUNDS = 4;
+
+  longint drop_release [DROP_ROUNDS];
+  int     drop_offered [DROP_ROUNDS][4];
+  real    drop_offset [DROP_ROUNDS][4];
+  haddr_t drop_resume [DROP_ROUNDS][4];
+
+  function automatic realtime next_hart_edge(int h, realtime after);
+    realtime next = hart_edge_ns[h];
+    while (next <= after)
+      next += hart_period_ns[h];
+    return next;
+  endfunction
+
+  // no clock edge within 40 ps of the fall
+  function automatic bit clear_of_edges(realtime fall);
+    realtime enc_edge = enc_edge_ns;
+    while (enc_edge + period_ns < fall + 0.04)
+      enc_edge += period_ns;
+    if (fall - enc_edge < 0.04 || enc_edge + period_ns - fall < 0.04)
+      return 0;
+    for (int h = 0; h < 4; h++)
+      if (next_hart_edge(h, fall - 0.04) < fall + 0.04)
+        return 0;
+    return 1;
+  endfunction
+
+  // Each round puts one or three groups on every port, on consecutive hart edges from 40 ps to 2.7 ns after enc_rst_n
+  // falls. Hart 'round' takes a random offset, the other harts whatever their phase gives.
+  task automatic reset_drop_case();
+    for (int round = 0; round < DROP_ROUNDS; round++) begin
+      int lead = round;
+      realtime start;
+      realtime fall;
+      stop_harts();
+      for (int h = 0; h < 4; h++) begin
+        source[h].former = null;
+        stall_pct[h] = 0;
+      end
+
+      do begin
+        @(posedge hart_clk[lead]);
+        start = $realtime;
+        fall = start + 3 * hart_period_ns[lead] - (0.04 + real'(rng.below(2661)) / 1000.0);
+      end while (!clear_of_edges(fall));
+
+      for (int h = 0; h < 4; h++) begin
+        realtime first = next_hart_edge(h, fall + 0.04);
+        if (h == lead)
+          first = start + 3 * hart_period_ns[h];
+        else if (first + hart_period_ns[h] <= fall + 2.7 && rng.percent(50))
+          first += hart_period_ns[h];
+        drop_offset[round][h] = first - fall;
+        drop_offered[round][h] = rng.percent(50) ? 1 : 3;
+        for (int n = 0; n < drop_offered[round][h]; n++) begin
+          scripts.b.start(47'h0000_0d00_0000 + haddr_t'(h) * 47'h0010_0000 + haddr_t'(round * 64 + n * 4));
+          scripts.b.add(K_OTHER, 1, 0);
+          scripts.b.add(K_BRANCH, 1, 0);
+          source[h].scripted.push_back(scripts.b.finish());
+        end
+        offer_from[h] = first - 0.02;
+        offering[h] = 1;
+      end
+
+      #(fall - $realtime);
+      enc_reset_assert();
+      #(22.0 + real'(rng.below(5000)) / 1000.0);
+      enc_reset_release(0);
+      drop_release[round] = enc_cycle;
+      for (int h = 0; h < 4; h++) begin
+        if (source[h].scripted.size() != 0)
+          abort($sformatf("hart %0d kept %0d groups through enc_rst_n", h, source[h].scripted.size()));
+        offer_from[h] = 0;
+      end
+
+      // one group after the release on every hart, written out before the next round
+      basic_setup();
+      enable_all();
+      for (int h = 0; h < 4; h++) begin
+        drop_resume[round][h] = 47'h0000_0e00_0000 + haddr_t'(h) * 47'h0010_0000 + haddr_t'(round * 64);
+        scripts.b.start(drop_resume[round][h]);
+        scripts.b.add(K_OTHER, 1, 0);
+        source[h].scripted.push_back(scripts.b.finish());
+      end
+      wait_scripts(2000);
+      repeat (40) @(posedge enc_clk);
+      reg_write(REG_COMMAND, 32'h1);
+      wait_flush("groups after enc_rst_n");
+    end
+  endtask
+
+  function automatic void check_reset_drops();
+    for (int round = 0; round < DROP_ROUNDS; round++)
+      for (int h = 0; h < 4; h++) begin
+        stored_t sync;
+        sync.kind = STORED_EPOCH;
+        foreach (record.packets[h][k])
+          if (record.packets[h][k].kind == STORED_PACKET && record.packets[h][k].cycle > drop_release[round] &&
+              header_type(record.packets[h][k].packet.header) == SYNC) begin
+            sync = record.packets[h][k];
+            break;
+          end
+        if (sync.kind != STORED_PACKET || sync.packet.flit1[46:0] != drop_resume[round][h]) begin
+          fail($sformatf("hart %0d: the first group after enc_rst_n in round %0d (at %h) has no SYNC", h, round, drop_resume[round][h]));
+          continue;
+        end
+        if (!sync_reasons(sync.packet.header)[R_ENC_RESET] || sync_dropped(sync.packet.header) != drop_offered[round][h])
+          fail($sformatf("hart %0d: %s after enc_rst_n, but %0d groups were offered from %0.3f ns after it fell", h,
+                         packet_text(sync.packet), drop_offered[round][h], drop_offset[round][h]));
+        else
+          $display("hart %0d: %0d of %0d groups dropped from %0.3f ns after enc_rst_n fell in round %0d", h,
+                   sync_dropped(sync.packet.header), drop_offered[round][h], drop_offset[round][h], round);
+      end
+  endfunction
 
   // each hart reset alone
   task automatic test_hart_reset();
@@ -1404,7 +1536,10 @@ module te_tb;
     enable_all(3'b011);
     for (int h = 0; h < 4; h++)
       for (int n = 0; n < 3000; n++)
-        source[h].scripted.push_back(scripts.worst(47'h0000_0100_0000 + haddr_t'(h) * 47'h0010_0000, n));
+        if (n % 3 == 2)
+          source[h].scripted.push_back(scripts.worst_trap(47'h0000_0100_0000 + haddr_t'(h) * 47'h0010_0000, n));
+        else
+          source[h].scripted.push_back(scripts.worst(47'h0000_0100_0000 + haddr_t'(h) * 47'h0010_0000, n));
     axi_hold = 1;
     wait_ns(2500);
     axi_hold = 0;
@@ -1747,10 +1882,12 @@ module te_tb;
     wait_ns(800);
     check_time();
 
-    // Slow two-flit packets, one at a time, must keep the idle timer from expiring.
     stop_harts();
-    disable_tracing("before the slow packets");
+    disable_tracing("before the busy rounds");
     configure_sink(48'h0000_7000_0100, 32'h0000_4000, 32'h0000_300f);
+    busy_case(20);
+
+    // Slow two-flit packets, one at a time, must keep the idle timer from expiring.
     reg_write(REG_IDLE_TIMEOUT, 64);
     stream.idle_limit = 64 + 40;
     enable_all(3'b011);
@@ -1759,7 +1896,140 @@ module te_tb;
     scripts.event_mix(source[1].scripted, 47'h0000_0a00_0000, 120, 1000, 1000);
     run_scripts(4'b0010, 95);
     stream.idle_limit = -1;
+    idle_case();
     finish_run();
+  endtask
+
+  // Each round disables tracing while the flush of the previous disable still waits for its responses, re-enabling in
+  // between, and then reads STATUS back to back. Busy must stay set until the second flush is done.
+  task automatic busy_case(int rounds);
+    int gap_pct = dbg_gap_pct;
+    int ready_pct = dbg_ready_pct;
+    enable_all();
+    for (int h = 0; h < 4; h++) begin
+      stall_pct[h] = 85;
+      offering[h] = 1;
+    end
+    b_delay_min = 200;
+    b_delay_max = 400;
+    // an enable can find the staging buffer empty and restart the sink pointer at the base
+    expect_known = 0;
+    dbg_gap_pct = 0;
+    dbg_ready_pct = 100;
+    wait_ns(500);
+
+    for (int round = 0; round < rounds; round++) begin
+      bit [31:0] trace_ctrl = m_trace_ctrl | 32'h1;
+      longint start = enc_cycle;
+      int reads [$];
+      longint cleared = -1;
+      longint last_cycle = -1;
+      int after_clear = 0;
+      set_trace_ctrl(trace_ctrl & ~32'h1);
+      repeat (rng.range(5, 30)) @(posedge enc_clk);
+      set_trace_ctrl(trace_ctrl);
+      repeat (rng.range(50, 150)) @(posedge enc_clk);
+      set_trace_ctrl(trace_ctrl & ~32'h1);
+      record.add_event(EV_FLUSH, -1, enc_cycle);
+      record.events[$].queued = 1;
+      repeat (rng.range(5, 40)) @(posedge enc_clk);
+      set_trace_ctrl(trace_ctrl);
+
+      // three reads in flight keep the link busy
+      repeat (3)
+        reads.push_back(dbg_submit(OP_READ, REG_STATUS, 0, ST_DONE, 0));
+      while (after_clear < 12) begin
+        bit [31:0] value;
+        int status;
+        longint cycle;
+        dbg_wait(reads.pop_front(), value, status, cycle);
+        reads.push_back(dbg_submit(OP_READ, REG_STATUS, 0, ST_DONE, 0));
+        if (cleared < 0 && last_cycle < 0 && !value[1])
+          fail($sformatf("busy round %0d: STATUS reads %h right after the second disable", round, value));
+        if (cleared >= 0) begin
+          after_clear++;
+          if (value[1]) begin
+            fail($sformatf("busy round %0d: STATUS.busy read 0 at cycle %0d and 1 again at cycle %0d with no request between",
+                           round, cleared, cycle));
+            break;
+          end
+        end else if (!value[1]) begin
+          cleared = cycle;
+        end
+        if (cycle - last_cycle > 20 && last_cycle >= 0)
+          fail($sformatf("busy round %0d: STATUS reads %0d cycles apart", round, cycle - last_cycle));
+        last_cycle = cycle;
+        if (cleared < 0 && enc_cycle > start + 30000)
+          abort($sformatf("busy round %0d: STATUS.busy still set after 30000 cycles", round));
+      end
+      wait_all(reads);
+      $display("busy round %0d: STATUS.busy set from the first disable at cycle %0d until cycle %0d", round, start, cleared);
+      foreach (record.events[k])
+        if (record.events[k].done < 0 && record.events[k].cycle < cleared &&
+            (record.events[k].kind == EV_FLUSH || (record.events[k].kind == EV_DISABLE && record.events[k].with_flush)))
+          record.events[k].done = cleared;
+      flush_pending = 0;
+    end
+
+    b_delay_min = 0;
+    b_delay_max = 6;
+    dbg_gap_pct = gap_pct;
+    dbg_ready_pct = ready_pct;
+    stop_harts();
+    disable_tracing("after the busy rounds");
+  endtask
+
+  // A lowered IDLE_TIMEOUT counts from the last packet. The first round lowers it below the time already waited, so the
+  // partial burst is due at once, and the second round to a value that the wait has not reached yet.
+  task automatic idle_case();
+    haddr_t pc = 47'h0000_0a80_0000;
+    repeat (200) @(posedge enc_clk);
+    reg_write(REG_IDLE_TIMEOUT, 2000);
+    for (int round = 0; round < 2; round++) begin
+      int waited = round == 0 ? rng.range(250, 800) : rng.range(100, 200);
+      int lowered = round == 0 ? rng.range(13, 100) : waited + rng.range(200, 400);
+      int bursts = bursts_accepted;
+      longint offered;
+      longint written;
+      longint due;
+
+      // one BRANCH, of one flit then of two
+      scripts.b.start(pc);
+      if (round == 1)
+        scripts.b.add(K_JUMP, 1, 1, pc + (47'd1 << 36));
+      scripts.b.add(K_BRANCH, 1, 0);
+      pc = scripts.b.pc;
+      source[1].former = null;
+      source[1].scripted.push_back(scripts.b.finish());
+      stall_pct[1] = 0;
+      offering[1] = 1;
+      while (source[1].scripted.size() != 0)
+        @(posedge enc_clk);
+      offering[1] = 0;
+      offered = enc_cycle;
+
+      repeat (waited) @(posedge enc_clk);
+      if (bursts_accepted != bursts)
+        fail($sformatf("idle round %0d: burst written %0d cycles after the packet with IDLE_TIMEOUT at 2000", round, last_aw_cycle - offered));
+      // The mirror takes the new value first, because the burst can start before the write's response arrives.
+      m_idle = lowered;
+      reg_write(REG_IDLE_TIMEOUT, lowered);
+      written = enc_cycle;
+      due = round == 0 ? written + 24 : offered + lowered + 40;
+      while (bursts_accepted == bursts && enc_cycle < due + 1000)
+        @(posedge enc_clk);
+      if (bursts_accepted == bursts || last_aw_cycle > due)
+        fail($sformatf("idle round %0d: IDLE_TIMEOUT lowered from 2000 to %0d at cycle %0d, %0d cycles after the packet, and %s", round,
+                       lowered, written, written - offered,
+                       bursts_accepted == bursts ? "no burst followed" : $sformatf("the burst came at cycle %0d", last_aw_cycle)));
+      else
+        $display("idle round %0d: IDLE_TIMEOUT lowered from 2000 to %0d, %0d cycles after the packet, and the burst came %0d cycles later",
+                 round, lowered, written - offered, last_aw_cycle - written);
+      if (round == 1 && bursts_accepted != bursts && last_aw_cycle < offered + lowered)
+        fail($sformatf("idle round 1: burst at cycle %0d, before IDLE_TIMEOUT %0d had passed from the packet offered at cycle %0d",
+                       last_aw_cycle, lowered, offered));
+      reg_write(REG_IDLE_TIMEOUT, 2000);
+    end
   endtask
 
   task automatic wait_all(int ids [$]);
@@ -1878,6 +2148,8 @@ module te_tb;
     run_scripts(4'b1111, 85);
 
     jump_cache_case();
+    trap_flush_case();
+    trap_point_case();
     finish_run();
     for (int h = 0; h < 4; h++) begin
       int matched = check_sequence(record, h, cache_expect[h], "jump target cache");
@@ -1885,7 +2157,152 @@ module te_tb;
         $display("hart %0d jump target cache: %0d packets as expected, %0d misses and %0d hits in %0d groups",
                  h, matched, cache_misses, cache_hits, cache_groups);
     end
+    check_trap_points();
   endtask
+
+  // Flushes while every hart retires trap groups at the enc_clk period, so that a flush often meets a trap group in E0.
+  task automatic trap_flush_case();
+    for (int h = 0; h < 4; h++) begin
+      hart_period_ns[h] = period_ns;
+      for (int n = 0; n < 16; n++)
+        scripts.traps(source[h].scripted, 47'h0000_0c00_0000 + haddr_t'(h) * 47'h0010_0000 + haddr_t'(n * 4096),
+                      47'h7fff_d000_0000 + haddr_t'(n * 64));
+    end
+    fork
+      run_scripts(4'b1111, 20);
+      repeat (8) begin
+        repeat (rng.range(10, 40)) @(posedge enc_clk);
+        reg_write(REG_COMMAND, 32'h1);
+        wait_flush("flush among trap groups", 20000, 0);
+      end
+    join
+    for (int h = 0; h < 4; h++)
+      hart_period_ns[h] = 1.333;
+  endtask
+
+  // trap points
+  expected_t trap_expect [4][$];
+
+  function automatic expected_t expect_sync(haddr_t address, string note);
+    expected_t e = expect_packet(SYNC, 0, -1, address, note);
+    e.reasons = 7'b1 << R_REQUEST;
+    e.enables = 3'b111;
+    return e;
+  endfunction
+
+  // Harts 0 and 1 take the same interrupt at 0x40100, hart 0 after running the instruction there and hart 1 before it.
+  // Hart 2 traps at the far target of a jump, and hart 3 at the entry of a call that its return stack keeps.
+  task automatic trap_point_case();
+    haddr_t far = 47'h0005_0002 + (47'd1 << 40);
+    group_t g;
+    enable_all();
+    reg_write(REG_COMMAND, 32'h2);
+
+    for (int h = 0; h < 2; h++) begin
+      scripts.b.start(47'h4_0000);
+      scripts.b.add(K_BRANCH, 1, 1, 47'h4_0100);
+      source[h].scripted.push_back(scripts.b.finish());
+      scripts.b.start(47'h4_0100);
+      if (h == 0)
+        scripts.b.add(K_OTHER, 0, 0);
+      scripts.b.trap(1, 7'd7, 47'h8_0000);
+      source[h].scripted.push_back(scripts.b.finish());
+      scripts.b.start(47'h8_0000, 2'd3);
+      scripts.b.add(K_OTHER, 1, 0);
+      scripts.b.add(K_XRET, 1, 1, 47'h9_0000);
+      source[h].scripted.push_back(scripts.b.finish());
+
+      trap_expect[h].delete();
+      trap_expect[h].push_back(expect_sync(47'h4_0000, "the requested SYNC"));
+      trap_expect[h].push_back(expect_packet(BRANCH, 2'b10, 0, 47'h4_0100, "the untrained branch at 40000"));
+      trap_expect[h].push_back(expect_packet(COUNT, COUNT_TRAP, 0, h == 0 ? 47'h4_0101 : 47'h4_0100,
+                                             h == 0 ? "the interrupt after the instruction at 40100" : "the interrupt at 40100"));
+      trap_expect[h].push_back(expect_packet(TRAP, 2'b10, 0, 47'h8_0000, "the interrupt's handler"));
+      trap_expect[h].push_back(expect_packet(TARGET, TARGET_XRET, 0, 47'h9_0000, "the trap return"));
+      trap_expect[h].push_back(expect_packet(COUNT, COUNT_END, 0, 47'h9_0000, "the END of the final disable"));
+    end
+
+    // two-flit trap point, with the hit before it
+    scripts.b.start(47'h5_0000);
+    scripts.b.add(K_BRANCH, 1, 0);
+    source[2].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h5_0002);
+    scripts.b.add(K_JUMP, 1, 1, far);
+    scripts.b.trap(0, 7'd13, 47'h8_0000);
+    source[2].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h8_0000, 2'd3);
+    scripts.b.add(K_OTHER, 1, 0);
+    scripts.b.add(K_XRET, 1, 1, far);
+    source[2].scripted.push_back(scripts.b.finish());
+    trap_expect[2].delete();
+    trap_expect[2].push_back(expect_sync(47'h5_0000, "the requested SYNC"));
+    trap_expect[2].push_back(expect_packet(COUNT, COUNT_TRAP, 1, far, "the exception at the jump target"));
+    trap_expect[2].push_back(expect_packet(TRAP, 2'b00, 0, 47'h8_0000, "the exception's handler"));
+    trap_expect[2].push_back(expect_packet(TARGET, TARGET_XRET, 0, far, "the trap return"));
+    trap_expect[2].push_back(expect_packet(COUNT, COUNT_END, 0, far, "the END of the final disable"));
+
+    // call, trap at its target, return predicted afterwards
+    scripts.b.start(47'h5_0000);
+    scripts.b.add(K_CALL, 1, 1, 47'h6_0000);
+    scripts.b.add(K_RETURN, 0, 1, 47'h5_0002);
+    source[3].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h5_0002);
+    scripts.b.add(K_CALL, 1, 1, 47'h6_0010);
+    scripts.b.trap(1, 7'd11, 47'h8_0000);
+    source[3].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h8_0000, 2'd3);
+    scripts.b.add(K_OTHER, 1, 0);
+    scripts.b.add(K_XRET, 1, 1, 47'h6_0010);
+    source[3].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h6_0010);
+    scripts.b.add(K_RETURN, 0, 1, 47'h5_0004);
+    source[3].scripted.push_back(scripts.b.finish());
+    scripts.b.start(47'h5_0004);
+    scripts.b.add(K_BRANCH, 1, 1, 47'h5_0000);
+    source[3].scripted.push_back(scripts.b.finish());
+    trap_expect[3].delete();
+    trap_expect[3].push_back(expect_sync(47'h5_0000, "the requested SYNC"));
+    trap_expect[3].push_back(expect_packet(COUNT, COUNT_TRAP, 1, 47'h6_0010, "the interrupt at the call's target"));
+    trap_expect[3].push_back(expect_packet(TRAP, 2'b10, 0, 47'h8_0000, "the interrupt's handler"));
+    trap_expect[3].push_back(expect_packet(TARGET, TARGET_XRET, 0, 47'h6_0010, "the trap return"));
+    trap_expect[3].push_back(expect_packet(BRANCH, 2'b10, 1, 47'h5_0000, "the branch after the predicted return"));
+    trap_expect[3].push_back(expect_packet(COUNT, COUNT_END, 0, 47'h5_0000, "the END of the final disable"));
+
+    run_scripts(4'b1111, 50);
+  endtask
+
+  function automatic void check_trap_points();
+    packet_t trace [2][$];
+    for (int h = 0; h < 4; h++) begin
+      int matched = check_sequence(record, h, trap_expect[h], "trap point");
+      if (matched == trap_expect[h].size())
+        $display("hart %0d trap point: %0d packets as expected", h, matched);
+    end
+
+    // The two interrupts at 40100 must be told apart. The SYNC is left out, since its hits are those of earlier groups.
+    for (int h = 0; h < 2; h++) begin
+      bit started = 0;
+      foreach (record.packets[h][k]) begin
+        stored_t s = record.packets[h][k];
+        if (s.kind != STORED_PACKET)
+          continue;
+        if (started)
+          trace[h].push_back(s.packet);
+        if (header_type(s.packet.header) == SYNC && s.packet.flit1[46:0] == 47'h4_0000)
+          started = 1;
+      end
+    end
+    if (trace[0].size() == trace[1].size()) begin
+      bit same = 1;
+      foreach (trace[0][k])
+        if ((trace[0][k].header & ~(64'h7ff << 50)) != (trace[1][k].header & ~(64'h7ff << 50)) ||
+            (trace[0][k].two_flits && trace[0][k].flit1 != trace[1][k].flit1))
+          same = 0;
+      if (same)
+        fail($sformatf("harts 0 and 1 store the same %0d packets after 40000, although only hart 0 ran the instruction at 40100 before its interrupt",
+                       trace[0].size()));
+    end
+  endfunction
 
   // jump target cache across groups and requested SYNCs
   localparam int CACHE_JUMPS = 64;
@@ -2041,6 +2458,7 @@ module te_tb;
     aw_ready_pct = 100;
     w_ready_pct = 100;
     axi_hold = 0;
+    b_delay_min = 0;
     b_delay_max = 6;
     error_burst = -1;
     error_resp = 2'b10;
