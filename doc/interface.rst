@@ -946,7 +946,9 @@ Requests that meet on one resource
      - No second flush; the response is done.
    * - ``TRACE_CTRL.enable`` written 0 while a flush is in progress
      - A flush of its own follows when the running one completes, and
-       ``STATUS.busy`` stays set until the second is done.
+       ``STATUS.busy`` stays set until the second is done. If tracing is
+       enabled again meanwhile, that flush also sends a COUNT ``flush``
+       into each reopened stream.
    * - ``IDLE_TIMEOUT`` written while data is staged
      - The new value applies at once, counted from the last packet granted.
        Data that has already waited longer is written at once.
