@@ -956,6 +956,27 @@ package te_stimulus;
       end
     endfunction
 
+    // Groups of one or two slots whose ignored slots and unused targets hold taken transfers, for bp_enable low.
+    function void ignored_slots(ref group_t out [$], input haddr_t base, int groups);
+      bit [2:0] kinds [4] = '{K_XRET, K_BRANCH, K_RETURN, K_ICALL};
+      haddr_t pc = base;
+      for (int n = 0; n < groups; n++) begin
+        group_t g;
+        b.start(pc);
+        b.add(K_BRANCH, 1, 0);
+        if (n % 2 == 1)
+          b.add(K_JUMP, 1, 1, b.pc + 47'h40);
+        g = b.finish();
+        for (int slot = b.slots; slot < 4; slot++)
+          g = make_slot(g, slot, kinds[(n + slot) % 4], 2'(slot), 1);
+        if (b.takens == 0)
+          g[120:74] = pc ^ (47'd1 << 33);
+        g[167:121] = pc ^ (47'd1 << 41);
+        out.push_back(g);
+        pc = b.pc;
+      end
+    endfunction
+
     // a second branch after a target that carries into the row bits, in the same row as the first
     function void row_carries(ref group_t out [$], input int lowest, int highest);
       for (int k = lowest; k <= highest; k++) begin

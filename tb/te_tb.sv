@@ -1548,7 +1548,85 @@ module te_tb;
     wait_ns(1500);
     enable_all();
     wait_ns(600);
+    closed_flush_case();
     finish_run();
+  endtask
+
+  // Hart 0 is masked off while its last packets and its END wait in the partition behind a held funnel, and tracing is
+  // then disabled. Its stream is closed, so the flush reaches it with no packet, and the END must still be written
+  // before STATUS.busy clears. With IDLE_TIMEOUT at 0 nothing else would write it.
+  task automatic closed_flush_case();
+    haddr_t pc = 47'h0000_0f00_0000;
+    bit [31:0] value;
+    bit [31:0] sent = 0;
+    bit [31:0] previous;
+    longint closed;
+    bit written = 0;
+
+    stop_harts();
+    reg_write(REG_IDLE_TIMEOUT, 0);
+    reg_write(REG_SYNC_INTERVAL, 0);
+    enable_all(3'b011);
+    scripts.b.start(pc);
+    scripts.b.add(K_XRET, 1, 1, pc + 47'h40);
+    source[0].scripted.push_back(scripts.b.finish());
+    pc = scripts.b.pc;
+    run_scripts(4'b0001, 0);
+    reg_write(REG_COMMAND, 32'h1);
+    wait_flush("before the closed stream");
+
+    // harts 1 to 3 fill the staging buffer until no flit leaves a partition
+    axi_hold = 1;
+    for (int h = 1; h < 4; h++) begin
+      for (int n = 0; n < 2000; n++)
+        source[h].scripted.push_back(scripts.worst(47'h0000_0f40_0000 + haddr_t'(h) * 47'h0010_0000, n));
+      source[h].former = null;
+      stall_pct[h] = 0;
+      offering[h] = 1;
+    end
+    do begin
+      previous = sent;
+      sent = 0;
+      repeat (200) @(posedge enc_clk);
+      for (int h = 1; h < 4; h++) begin
+        reg_read(reg_hart(h, 8), value);
+        sent += value;
+      end
+      if (source[1].scripted.size() == 0)
+        abort("closed stream: the funnel still takes packets after every filler group was offered");
+    end while (sent != previous);
+    for (int h = 1; h < 4; h++) begin
+      offering[h] = 0;
+      source[h].scripted.delete();
+    end
+
+    // Seven one-flit TARGET packets and the END wait in partition 0. The top's link buffer takes four of them, so the
+    // flush finds exactly four flits queued ahead of it.
+    for (int n = 0; n < 7; n++) begin
+      scripts.b.start(pc);
+      scripts.b.add(K_XRET, 1, 1, pc + 47'h40);
+      source[0].scripted.push_back(scripts.b.finish());
+      pc = scripts.b.pc;
+    end
+    run_scripts(4'b0001, 0);
+    set_trace_ctrl(m_trace_ctrl & ~32'h10);
+    closed = enc_cycle;
+    repeat (40) @(posedge enc_clk);
+
+    set_trace_ctrl(m_trace_ctrl & ~32'h1);
+    repeat (20) @(posedge enc_clk);
+    axi_hold = 0;
+    wait_flush("disable behind a closed stream", 20000, 0);
+    foreach (record.packets[0][k])
+      if (record.packets[0][k].kind == STORED_PACKET && record.packets[0][k].cycle > closed &&
+          header_type(record.packets[0][k].packet.header) == COUNT && header_info(record.packets[0][k].packet.header) == COUNT_END)
+        written = 1;
+    if (!written)
+      fail($sformatf("hart 0: the END of its stream, closed at cycle %0d, is not written when STATUS.busy clears after the disable", closed));
+
+    reg_write(REG_IDLE_TIMEOUT, 32'h100);
+    wait_flush("after the closed stream");
+    enable_all();
   endtask
 
   task automatic expect_error(bit [1:0] resp);
@@ -2146,6 +2224,11 @@ module te_tb;
     for (int h = 0; h < 4; h++)
       scripts.carries(source[h].scripted, 5, 47);
     run_scripts(4'b1111, 85);
+
+    // slots at and above count are ignored
+    for (int h = 0; h < 4; h++)
+      scripts.ignored_slots(source[h].scripted, 47'h0000_3800_0000 + haddr_t'(h) * 47'h0010_0000, 60);
+    run_scripts(4'b1111, 50);
 
     jump_cache_case();
     trap_flush_case();
