@@ -5,8 +5,9 @@ Tuxford-TE is delivered as one hard block, ``te_top``, for each four-hart
 cluster. It contains four placed copies of the hardened partition ``te_part``
 and the four staging SRAMs. The behaviour at the ports is defined in
 *Tuxford-TE interface*, and the floorplan and clocking in *Tuxford-TE
-design*. Every figure below comes from run r26 (commit 9c8c1a3), built by
-``make signoff`` from an empty build folder, unless another run is named.
+design*. Every figure below comes from run r28 (commit ebdebfe), built from
+an empty build folder and judged by the steps of ``make signoff``, unless
+another run is named.
 
 Hand-off views
 --------------
@@ -56,9 +57,9 @@ Outline and pins
 ----------------
 
 The outline is a 2.5:1 rectangle of 466 x 186.4 um (86,862 um2), and each
-partition is 80.08 x 138.24 um (11,071 um2). The partitions sit in a row
+partition is 80.24 x 138.24 um (11,093 um2). The partitions sit in a row
 along the south edge, in the order 0, 1, top logic, 2, 3 from west to east,
-with channels of 10.0 to 10.2 um, and the retire ports of hart N lie under
+with channels of 10.00 to 10.04 um, and the retire ports of hart N lie under
 partition N.
 
 A 20 x 20 um keep-out at the north-east corner (x from 446 to 466 um, y from
@@ -151,7 +152,7 @@ Each hart clock must reach the block as the divided clock itself, or its
 phase, because the retire port is timed against it. The hart clocks are
 asynchronous to each other and to ``enc_clk``.
 
-The insertion delay from each clock port, measured in run r26 at the top's
+The insertion delay from each clock port, measured in run r28 at the top's
 registers, inside a partition, and through both levels:
 
 .. list-table::
@@ -162,35 +163,35 @@ registers, inside a partition, and through both levels:
      - TT
      - FF
    * - ``enc_clk``, mean at the top's registers
-     - 441 ps
-     - 332 ps
-     - 270 ps
+     - 442 ps
+     - 333 ps
+     - 272 ps
    * - ``enc_clk``, mean at a partition's registers from its pin
-     - 254 ps
-     - 189 ps
-     - 155 ps
+     - 240 ps
+     - 178 ps
+     - 146 ps
    * - ``enc_clk``, port to the partitions' registers (latest)
-     - 528 to 532 ps
+     - 511 to 520 ps
      -
      -
    * - ``hartN_clk``, mean at the top (the lockup latch)
-     - 188 to 193 ps
-     - 128 to 132 ps
-     - 94 to 98 ps
+     - 182 to 186 ps
+     - 123 to 127 ps
+     - 90 to 93 ps
    * - ``hart_clk``, mean at a partition's registers from its pin
      - 163 ps
-     - 119 ps
+     - 118 ps
      - 95 ps
    * - ``hartN_clk``, port to the partition's registers (latest)
-     - 213 to 215 ps
+     - 206 to 207 ps
      -
      -
    * - ``scan_clk`` (shift), mean at the top's registers
-     - 731 ps
-     - 575 ps
-     - 488 ps
+     - 765 ps
+     - 602 ps
+     - 513 ps
 
-The top's figures are sign-off's means of run r26, the through-level
+The top's figures are sign-off's means of run r28, the through-level
 figures the project's clock check at SS. The hand-off constraints give the
 latency that each budget was measured against on their first line.
 
@@ -229,13 +230,17 @@ offsets, each counted against the mean arrival at the unscheduled
      - the write buffer's slots straight to the banks' write data, with no
        logic between; the banks need 50 ps of hold at every corner
 
-The routed partitions place the counter banks' read clocks at +32.7 ps and
-the cache's at +27.0 to +27.1 ps, and the staging banks arrive at -81.0 ps,
-each within 25 ps of the schedule. These arrivals are estimates, because the
+The slacks in the reasons are the schedule's own, from the paths after
+placement, as *Tuxford-TE design*, section "Clock trees as built", gives
+them.
+
+The routed partitions place the counter banks' read clocks at +31.6 ps and
+the cache's at +20.9 ps, and the staging banks arrive at -82.8 ps, each
+within 25 ps of the schedule. These arrivals are estimates, because the
 macros' clock pins load the tree as their typical views give them. The
-``enc_clk`` skew through both levels, less the offsets, is 82.5 ps, from
-partition 3's registers (531.5 ps) to the funnel's output registers
-(449.0 ps).
+``enc_clk`` skew through both levels, less the offsets, is 72.4 ps
+(estimate), from a counter bank's write clock in partition 3 (520.0 ps) to a
+counter bank's read clock in partition 0 (447.5 ps).
 
 Resets
 ------
@@ -269,21 +274,21 @@ at SS (0.63 V) from the bumps down, split as 0.5% inside a partition and
      - share
      - power at the workload (SS)
    * - partition
-     - 0.32% / 0.36%
+     - 0.36% / 0.40%
      - 0.5%
-     - 48.56 mW each
+     - 48.55 mW each
    * - top, with the partitions' current
      - 2.42% / 1.97%
      - 2.5%
-     - 232.4 mW for the block
+     - 232.3 mW for the block
    * - together
-     - 2.74% / 2.33%
+     - 2.77% / 2.37%
      - 3%
      -
 
 The cluster's supply network above the bumps keeps what is left of 3%,
-0.26% on VDD and 0.67% on VSS. Of the block's 232.4 mW, the four partitions
-take 4 x 48.56 mW and the staging banks 24 mW. The analysis takes the
+0.23% on VDD and 0.63% on VSS. Of the block's 232.3 mW, the four partitions
+take 4 x 48.55 mW and the staging banks 24 mW. The analysis takes the
 macros' power as the specification gives it: 4 mW per
 ``fakeregfile_128x64``, 2 mW per ``fakeregfile_64x64`` and 6 mW per
 ``fakeram_256x128``.
@@ -306,10 +311,11 @@ project's scan simulation reports for each chain.
 The crossing bounds and hold exceptions of the partition apply in shift mode
 as well, where the hart and ``enc_clk`` trees both carry ``scan_clk``. The
 hold of a capture cycle into the cells below is therefore not timed, and it
-would miss by about 67 to 120 ps at FF (estimate). Test patterns must mask
-every bit of these cells in capture, in each partition instance ``u_part0``
-to ``u_part3``, or patterns generated from the netlist will fail on good
-dice.
+would miss by about 67 to 120 ps at FF (the estimate of *Tuxford-TE design
+review*, item 9). Test patterns
+must mask every bit of these cells in capture, in each partition instance
+``u_part0`` to ``u_part3``, or patterns generated from the netlist will fail
+on good dice.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +364,8 @@ own, and read the top's constraints of the mode. The project's
 Open items
 ----------
 
-Both levels pass sign-off under the release bars in run r26, from which
-release 1.2 was cut, and the project's own checks pass there. Two items
+Both levels pass sign-off under the release bars in run r28, which is
+release 1.3 (tag v1.3), and the project's own checks pass there. Two items
 remain open:
 
 * Hold in shift mode is not met for a capture cycle into the cells listed
@@ -377,15 +383,15 @@ remain open:
 What the project knows to be thin, so that the cluster's own runs look
 there first:
 
-* Flat shift-mode hold at FF is +2.6 ps (estimate), from ``axi_bvalid`` to
-  ``u_axi_master.error_id[0]``, and functional hold at FF +6.2 ps
-  (estimate) inside a partition; a flat run of the cluster that reads other
-  port drivers or clock latencies may see these paths first.
+* Flat shift-mode hold at FF is +6.1 ps (estimate), and functional hold
+  at FF +6.9 ps (estimate) inside a partition; a flat run of the cluster
+  that reads other port drivers or clock latencies may see these paths
+  first.
 * The partition's timing views give no arc to the outputs that it ties
   low (``link_data[56:50]``),
   so the top's flow buffers those nets against the slew limit by rule
   rather than from a timing arc.
 * The top's repairs of port hold run after global routing, whose estimate
-  read the scan inputs' hold at SS 40 ps or more better than sign-off; the
-  150 ps margin on the scan inputs covers that gap in run r26, where flat
-  shift-mode hold at SS is +9.7 ps (estimate).
+  read the scan inputs' hold at SS 40 ps or more better than sign-off in
+  run r26; the 150 ps margin on the scan inputs covers that gap in run r28,
+  where flat shift-mode hold at SS is +10.9 ps (estimate).

@@ -673,10 +673,9 @@ mode and 62.9 ps earlier in shift mode at SS (run r22). Global routing read
 +60.6 ps on run r22's routed wires, hence the scan inputs' own margin. A
 routed ECO with extracted parasitics was tried first, but its detailed
 routing in a new session routed every net again over the old wires (run
-r23). Built from a clean checkout in run r26, the step added or moved 112
-cells; the top's worst slew was then 279.9 ps, and flat timing met both
-modes, with functional setup at SS at +9.8 ps and shift-mode hold at SS at
-+9.7 ps.
+r23). In run r28 the step added or moved 175 cells; the top's worst slew
+was then 247.9 ps, and flat timing met both modes, with functional setup at
+SS at +7.2 ps and shift-mode hold at SS at +10.9 ps (estimates).
 
 Crossings
 ~~~~~~~~~

@@ -3,8 +3,10 @@ Runs
 
 Each row is one run of the project's flow or checks. Timing is read at the
 stage reached, at SS for setup and FF for hold, with 5% OCV, the 10% derate on
-the typical-only SRAM views and placement parasitics, so every figure here
-before routing is an estimate. Overflow and DRC counts are read from global
+the arcs of the typical-only SRAM views (their setup and hold checks keep the
+typical values) and placement parasitics, so every figure here before routing
+is an estimate, and every figure that reaches a macro is one after routing as
+well. Overflow and DRC counts are read from global
 and detailed routing. Cell area excludes macros and
 taps. The record of each run that decided something is in the file named in
 the last column.
@@ -342,3 +344,25 @@ the last column.
      - 0 (router), drc pass
      - 4,608; 2,816
      - r26_clean_checkout.rst
+   * - r27
+     - 8ed16ed
+     - ``te_part``
+     - clock tree, stopped: synthesis and the 52% sizing gave a die of about 11,360 um2 against the 11,100 um2 goal
+     -
+     -
+     -
+     - not run
+     - not run
+     - 4,303 (synthesis)
+     - r28_repairs_signoff.rst
+   * - r28
+     - ebdebfe (partition), dadacf4 (top, same RTL and flow), empty build folder
+     - both
+     - GDS, full sign-off, ``SIGNOFF PASS`` at both levels
+     - +7.2 (``te_part``), +34.1 (``te_top``)
+     - 0
+     - +6.9; ``te_top`` +9.2 (func and shift, FF)
+     - 0
+     - 0 (router), drc pass
+     - 4,620; 2,728
+     - r28_repairs_signoff.rst

@@ -12,7 +12,7 @@ identical hardened partitions (`te_part`) and a top (`te_top`).
 
 ![te_top routed](runs/images/te_top_routed.png)
 
-The picture is the routed top of run r26 (466 x 186.4 um): the four
+The picture is the routed top of run r28 (466 x 186.4 um): the four
 partitions along the south edge, the staging banks in the central block, the
 AXI and debug registers along the north edge and the keep-out at the
 north-east corner. The routed partition of the same run is in
@@ -20,87 +20,114 @@ north-east corner. The routed partition of the same run is in
 
 ## Status
 
-The block is **signed off**. Run r26, the latest `make signoff` from a
-clean checkout (commit 9c8c1a3, empty build folder on a new machine, eight
-threads, 17:29 to 21:14 without a stop or a change to the checkout), gave
-`SIGNOFF PASS` for `te_part` and for `te_top`, and every one of the
-project's own checks passed, flat timing across the hierarchy in both modes
-at SS and FF among them. No item stands pending, so the pending list
-(`signoff/pending`) is gone, and
-[runs/r26_clean_checkout.rst](runs/r26_clean_checkout.rst) gives each
-step. Against run r22, the top's repairs now run after global routing: buffers midway on the nets from the partitions' tied outputs
-(which cleared the slew misses), delay cells that keep 60 ps of the
-inputs' functional setup (which cleared flat setup at SS), and a 150 ps
-margin on the scan inputs at SS (which cleared flat shift-mode hold at SS).
-Release 1.2 (below) is cut from this run.
+The block is **signed off with one listed miss**. Run r28 laid out the
+repaired RTL (commit ebdebfe) and gave `SIGNOFF PASS` for `te_part` and for
+`te_top`, and every one of the project's own checks passed on its build,
+flat timing across the hierarchy in both modes at SS and FF among them;
+[runs/r28_repairs_signoff.rst](runs/r28_repairs_signoff.rst) gives each
+step. The repairs, each with a testbench case that fails on the RTL before
+them:
 
-What is thin, though met: flat shift-mode hold at FF is +2.6 ps
-(`axi_bvalid` to `u_axi_master.error_id[0]`); the partition's timing view
-gives its seven tied-low `link_data` outputs no arc, so the top buffers
-those nets by rule; and global routing reads the scan inputs' hold at SS
-40 ps or more better than sign-off, which the scan inputs' 150 ps margin
-covers. *Tuxford-TE integration notes*, section "Open items", lists them
-for the cluster.
+* a trap is reported by a COUNT with reason `trap` at the trap point, then
+  the TRAP from there to the handler, so a decoder can place a trap inside
+  straight-line code (*Tuxford-TE design review*, section "Trap point");
+* the retire ports drop and count every group offered from the assertion of
+  `enc_rst_n`, because the encoder reset now reaches the FIFO's hart side
+  through an asynchronously asserted reset synchronizer;
+* an `IDLE_TIMEOUT` written below the time that staged data has already
+  waited writes the partial burst at once;
+* `STATUS.busy` stays set from a flush into the flush that a disable during
+  it queues.
 
-The RTL is frozen at commit 8eda0c6, which changed the top after the first
-freeze (5ac4b4e) because the bench found that four saturated harts
-overflowed their FIFOs above about 1.7 flits a cycle; the top now sustains
-one W beat per cycle (*Tuxford-TE design review*, items 16 to 19).
+The miss: the partition's crossing exceptions (no hold check into the
+synchronizers' first stages, or from the FIFO entries to the group
+register) also apply in shift mode, where both trees carry `scan_clk`, so
+the hold of a capture cycle into those cells is not timed, and the design
+manual estimates it 67 to 120 ps short at FF. Test patterns must mask those
+cells, which *Tuxford-TE integration notes*, section "Test", names.
+
+The macros' views are typical only (0.7 V, 25 C), and the constraints
+derate their arcs by 10% while their own setup and hold checks keep the
+typical values. Every slack, arrival and skew figure below that reaches a
+register file or a staging bank is therefore an estimate, and the worst
+slacks at SS and FF are taken over all endpoints, the macro pins among
+them, so they are estimates too (marked "est.").
+
+What is thin, though met: flat shift-mode hold at FF is +6.1 ps and
+the partition's functional hold at FF +6.9 ps (estimates); the partition's
+die is 11,093 um2 against its 11,100 um2 goal, so a partition that grows
+by more than a few um2 of cells at the same 52% sizing misses it; the
+partition's timing view gives its seven tied-low `link_data` outputs no
+arc, so the top buffers those nets by rule; and global routing reads the
+scan inputs' hold at SS 40 ps or more better than sign-off, which the scan
+inputs' 150 ps margin covers. *Tuxford-TE integration notes*, section
+"Open items", lists them for the cluster.
+
+The RTL was frozen at commit 8eda0c6 until the repairs above; it is now
+that of commit ebdebfe.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, func, SS | met at both levels | +9.7 ps (`te_part`), +25.1 ps (`te_top`) | r26 |
-| hold, both modes, FF | met at both levels | `te_part` +6.2 ps; `te_top` func +8.7 ps, shift +8.7 ps | r26 |
-| slew at every pin, each corner | <= 320 ps | 279.6 ps (`te_part`), 279.9 ps (`te_top`) | r26 |
-| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup +9.8 ps, hold +27.3 ps; func FF setup +143.9 ps, hold +6.2 ps; shift SS hold +9.7 ps; shift FF hold +2.6 ps | r26 |
-| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 531.5 ps | r26 |
-| insertion split, top and partition | 270 ps and 330 ps (design manual) | 259.0 to 263.0 ps and 268.4 to 268.5 ps | r26 |
-| skew apart from the schedule | <= 100 ps | 82.5 ps on `enc_clk`; 25.8 to 31.2 ps on the hart clocks, lockup latches counted | r26 |
-| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r26 |
-| routed tree against the schedule | within 25 ps | -7.3 and +7.1 ps in the partitions, -1.0 ps at the staging banks | r26 |
-| clock-pin slew at TT | <= 60 ps | 37.9 ps (`te_part`), 25.4 ps (`te_top`) | r26 |
-| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.12%, 3.73% | r26 |
-| SLVT share | <= 32% of cells | 10.01% (`te_part`), 12.75% (`te_top`) | r26 |
-| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,071 um2, 86,862 um2 (466 x 186.4 um, 2.5:1) | r26 |
-| top channels | <= 12 um | 10.0 to 10.2 um | r26 |
-| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.32% VDD, 0.36% VSS in the partition; 2.42% VDD, 1.97% VSS at the top | r26 |
-| power at the workload, SS | (reported) | 48.56 mW a partition, 232.4 mW the whole block | r26 |
-| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r26 |
-| no control output unknown after reset | none | none at either level | r26 |
-| sustained W beats, sink always ready | >= 95% | 100% | r26 |
-| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r26 |
-| dropped groups at peak (bench peak) | 0 | 0 | r26 |
-| W beats within a burst (bench burst) | 100% | 100% | r26 |
+| setup, func, SS | met at both levels | +7.2 ps (`te_part`), +34.1 ps (`te_top`), est. | r28 |
+| hold, both modes, FF | met at both levels | `te_part` +6.9 ps; `te_top` func +9.2 ps, shift +9.2 ps, est. | r28 |
+| hold of a capture cycle into the crossings' first stages and the group register, shift mode | met | not timed (excepted); about 67 to 120 ps short at FF by the design manual's estimate; masked in test patterns | missed |
+| slew at every pin, each corner | <= 320 ps | 271.8 ps (`te_part`), 247.9 ps (`te_top`) | r28 |
+| flat timing across the hierarchy, both modes, SS and FF | met | func SS setup +7.2 ps, hold +28.0 ps; func FF setup +146.5 ps, hold +6.9 ps; shift SS hold +10.9 ps; shift FF hold +6.1 ps, est. | r28 |
+| `enc_clk` insertion, top port to any flop or macro pin | <= 600 ps | 520.0 ps, est. | r28 |
+| insertion split, top and partition | 270 ps and 330 ps (design manual) | 253.8 to 262.6 ps and 257.4 to 257.6 ps, est. | r28 |
+| skew apart from the schedule | <= 100 ps | 72.4 ps on `enc_clk`; 27.2 to 31.0 ps on the hart clocks, lockup latches counted, est. | r28 |
+| scheduled offsets | <= 150 ps, each with path and reason | +40 and +20 ps (`te_part`), -80 ps (`te_top`) | r28 |
+| routed tree against the schedule | within 25 ps | -8.4 and +0.9 ps in the partitions, -2.8 ps at the staging banks, est. | r28 |
+| clock-pin slew at TT | <= 60 ps | 30.3 ps (`te_part`), 31.8 ps (`te_top`) | r28 |
+| hold buffers | <= 8% of cell area (`te_part`), 10% (`te_top`) | 6.24%, 3.89% | r28 |
+| SLVT share | <= 32% of cells | 10.35% (`te_part`), 12.89% (`te_top`) | r28 |
+| die area | <= 11,100 um2 (`te_part`), 87,000 um2 (`te_top`) | 11,093 um2 (80.244 x 138.24 um), 86,862 um2 (466 x 186.4 um, 2.5:1) | r28 |
+| top channels | <= 12 um | 10.0 to 10.04 um | r28 |
+| static IR drop | <= 3% per rail (0.5% partition, 2.5% top) | 0.36% VDD, 0.40% VSS in the partition; 2.42% VDD, 1.97% VSS at the top, est. | r28 |
+| power at the workload, SS | (reported) | 48.55 mW a partition, 232.3 mW the whole block, est. | r28 |
+| scan shift through every chain | every chain | 4 of 4 (`te_part`), 18 of 18 (`te_top`) | r28 |
+| no control output unknown after reset | none | none at either level | r28 |
+| sustained W beats, sink always ready | >= 95% | 100% | r28 |
+| retire throughput (bench workload) | >= 3,000 groups/us | 3,000 | r28 |
+| dropped groups at peak (bench peak) | 0 | 0 | r28 |
+| W beats within a burst (bench burst) | 100% | 100% | r28 |
 
 The measured figures of each level's `signoff` run are kept in
-`runs/signoff.csv`; they are run r26's, written by `signoff --record` on its
-build. The bad cases of the project's checks were run on run r26's build
-(its record, section "Bad cases"). CI (`make ci`) passed from a clean clone
-of commit 9c8c1a3 with an empty home in 591 s, beside the start of run
-r26, and from a clean clone of the release tag `v1.2` (commit fc1c06b) in
-772 s.
+`runs/signoff.csv`; they are run r28's, written by `signoff --record` on its
+build. The bad cases of the project's checks were last run on run r26's
+build (its record, section "Bad cases"); the checks have not changed since,
+and the bad cases were not run again on run r28's build. CI (`make ci`)
+passed from a clean clone of commit c86bf3e with an empty home in 710 s.
 
 ## Releases
 
-Release 1.2 is tagged `v1.2`. Its build inputs are those of commit
-9c8c1a3, which run r26 built from a clean checkout; the later commits up to
-the tag add the recorded figures, the records, the pictures and documents,
-and remove the pending list, whose one row (flat timing) run r26 closed.
-The release runs of `signoff run --release` read run r26's build, in a
-clone whose files equal commit 631a0c3 (commit 9c8c1a3 with run r26's
-recorded figures and without the pending list, as the tag has them):
+Release 1.3 is tagged `v1.3`. Its RTL, constraints and flow are those of
+commit ebdebfe, which run r28 laid out; the later commits up to the tag add
+the testbench's cases for the repairs, the recorded figures, the records,
+the pictures and the documents. The release runs of `signoff run --release`
+read run r28's build in a clone of commit c86bf3e, whose files equal the
+tag's apart from the documents, the records and the pictures:
 
 | level | verdict | what is open |
 |---|---|---|
 | `te_part` | `SIGNOFF PASS`, 29 passed | nothing |
 | `te_top` | `SIGNOFF PASS`, 30 passed | nothing |
 
-The block is released **signed off**: both levels pass `signoff` under
-the release bars and every one of the project's own checks passes on the
-same build. The hand-off views of both levels are built by `make handoff`
-from this build; their stand-alone constraints name commit 9c8c1a3 on their
-first line and passed their own check. The integration notes are in
-*Tuxford-TE integration notes*.
+The block is released **signed off with one listed miss**: both levels pass
+`signoff` under the release bars and every one of the project's own checks
+passes on the same build, while the hold of a capture cycle into the
+partitions' crossing cells is not timed in shift mode and must be masked in
+test patterns (Status, above). Figures through the typical-only macro views
+are estimates. The hand-off views of both levels are built by `make handoff`
+from this build; their stand-alone constraints name the commit of their
+build on their first line and passed their own check. The integration notes
+are in *Tuxford-TE integration notes*.
+
+Release 1.2 (tag `v1.2`, run r26's build of commit 9c8c1a3) passed the
+release bars at both levels and every own target, with the RTL before the
+repairs: a TRAP without its trap point, groups lost uncounted after
+`enc_rst_n`, a lowered `IDLE_TIMEOUT` that waited 65,536 cycles and a
+`STATUS.busy` that could dip between two flushes.
 
 Earlier releases were cut with open items. Release 1.1 (tag `v1.1`, run
 r19's build) passed the release bars at both levels but missed two of the
