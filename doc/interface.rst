@@ -731,8 +731,8 @@ A partial burst is written on a flush, and when data is staged and
 ``IDLE_TIMEOUT`` cycles pass after a grant of the funnel without another
 grant (0 disables the timeout). The mark of this idle write falls three
 cycles later, so a packet granted in the two cycles before the mark is
-written in the same burst. A half-filled last beat is completed with a PAD
-flit first.
+written in the same burst, one or two cycles after its own grant. A
+half-filled last beat is completed with a PAD flit first.
 
 A response other than OKAY stops tracing: ``STATUS.error`` is set with the
 response and its ID, ``TRACE_CTRL.enable`` is cleared, bursts already issued
@@ -960,8 +960,9 @@ Requests that meet on one resource
      - Tracing starts, with a SYNC whose reasons include ``enable``, once
        ``STATUS.error`` is cleared. ``STATUS.tracing`` reads 0 until then.
    * - A flush and the close of a stream (the hart's enable falling, or a
-       hart reset) reaching a partition at one group boundary, in the same
-       cycle or not
-     - One END packet, which also answers the flush.
+       hart reset) reaching a partition at one group boundary
+     - In the same cycle: one END packet, which also answers the flush. In
+       different cycles with no group between them: that END alone, or the
+       flush COUNT and then the END; which of the two is free.
    * - A debug request while ``enc_rst_n`` is asserted
      - Not accepted (``dbg_req_ready`` low).

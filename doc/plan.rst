@@ -300,10 +300,10 @@ more keep W busy. A 4 KB page takes 51 bursts of five beats and one of one
 beat, so five-beat bursts fill 256 of every 260 cycles (98.5%). A pair of read-ahead registers covers the one-cycle read
 latency of the banks, so that W carries one beat per cycle while
 ``axi_wready`` is high. Up to four bursts may await their responses. A
-partial burst is written on a flush, or once ``IDLE_TIMEOUT`` cycles have
-passed since the last packet. The idle count runs on to saturation rather than
-stopping at the timeout, so a timeout written below the time already waited
-expires at once. An error response stops tracing and is reported in
+partial burst is written on a flush, or by the idle write that *Tuxford-TE
+interface*, section "AXI4 write master", gives. The idle count runs on to
+saturation rather than stopping at the timeout, so a timeout written below the
+time already waited expires at once. An error response stops tracing and is reported in
 ``STATUS``.
 
 Debug decoder

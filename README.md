@@ -20,24 +20,12 @@ north-east corner. The routed partition of the same run is in
 
 ## Status
 
-The block is **signed off with one listed miss**. Run r28 laid out the
-repaired RTL (commit ebdebfe) and gave `SIGNOFF PASS` for `te_part` and for
-`te_top`, and every one of the project's own checks passed on its build,
-flat timing across the hierarchy in both modes at SS and FF among them;
+The block is **signed off with one listed miss**. Run r28 laid out the RTL
+of commit ebdebfe and gave `SIGNOFF PASS` for `te_part` and for `te_top`,
+and every one of the project's own checks passed on its build, flat timing
+across the hierarchy in both modes at SS and FF among them;
 [runs/r28_repairs_signoff.rst](runs/r28_repairs_signoff.rst) gives each
-step. The repairs, each with a testbench case that fails on the RTL before
-them:
-
-* a trap is reported by a COUNT with reason `trap` at the trap point, then
-  the TRAP from there to the handler, so a decoder can place a trap inside
-  straight-line code (*Tuxford-TE design review*, section "Trap point");
-* the retire ports drop and count every group offered from the assertion of
-  `enc_rst_n`, because the encoder reset now reaches the FIFO's hart side
-  through an asynchronously asserted reset synchronizer;
-* an `IDLE_TIMEOUT` written below the time that staged data has already
-  waited writes the partial burst at once;
-* `STATUS.busy` stays set from a flush into the flush that a disable during
-  it queues.
+step.
 
 The miss: the partition's crossing exceptions (no hold check into the
 synchronizers' first stages, or from the FIFO entries to the group
@@ -62,9 +50,6 @@ arc, so the top buffers those nets by rule; and global routing reads the
 scan inputs' hold at SS 40 ps or more better than sign-off, which the scan
 inputs' 150 ps margin covers. *Tuxford-TE integration notes*, section
 "Open items", lists them for the cluster.
-
-The RTL was frozen at commit 8eda0c6 until the repairs above; it is now
-that of commit ebdebfe.
 
 | target | limit | measured | run |
 |---|---|---|---|
