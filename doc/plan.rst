@@ -985,7 +985,11 @@ first cycle after each reset ends. The predictor run also puts an indirect jump
 on each of the jump target cache's 64 entries on every hart: all miss after a
 requested SYNC, hit in two later rounds in other orders, miss again after a
 second SYNC and hit once more, checked packet by packet with their hit counts.
-A cache whose valid bit is lost on one entry, or kept through a SYNC, fails it.
+Each jump's halfword address bits [5:0] and [11:6] overlap, so the 64 jumps
+take all 64 entries only through the XOR index of *Tuxford-TE interface*,
+"Jump target cache". A cache whose valid bit is lost on one entry, or kept
+through a SYNC, fails it, and so does an index that ORs the two halves (the
+64 jumps would then fall on 28 entries).
 
 At the top, the bench catches 27 of 30 drawn mutants, against a bar of 26,
 and 20 of 20 in control logic (commit 8eda0c6 and run r17 caught 26). The

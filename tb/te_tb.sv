@@ -2421,9 +2421,11 @@ module te_tb;
       bit entry_used [64] = '{default: 0};
       cache_expect[h].delete();
 
-      // one jump on every entry, distinct tags, one target two flits away
+      // One jump on every entry, distinct tags, one target two flits away. Jump j has j in halfword address bits
+      // [11:6] and 2j mod 64 in bits [5:0]: the two halves overlap, so the 64 jumps take all 64 entries only
+      // through the XOR of the halves. ORed halves would put them on 28 entries, ANDed on 21, the low half alone on 32.
       for (int j = 0; j < CACHE_JUMPS; j++) begin
-        haddr_t jump = base + haddr_t'(j) * 47'h1040;
+        haddr_t jump = base + haddr_t'(j) * 47'h1040 + haddr_t'((2 * j) % 64);
         jumps.push_back(jump);
         targets.push_back(j == CACHE_JUMPS - 1 ? jump + (47'd1 << 36) : jump + 47'h4000 + haddr_t'(6 * j));
         if (entry_used[jtc_index(jump)])
